@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 RUN_TCL = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan global-place place cts-trial cts-trial-only ci-flow floorplan-check-global \
+.PHONY: synth floorplan global-place place cts grt route final check-clock-final cts-trial cts-trial-only ci-flow floorplan-check-global \
   floorplan-check timing-report ci signoff clean FORCE
 
 synth: $(STAMPS)/constraints.done
@@ -50,13 +50,18 @@ FLOORPLAN_INPUTS = cat flow/footprint.tcl flow/pin_placement.tcl flow/scan_swap.
   flow/tapcell.tcl flow/power_grid.tcl; \
   $(call config_section,Floorplan); $(call config_section,Routing)
 PLACE_INPUTS = cat flow/placement_post.tcl; $(call config_section,Placement); $(call config_section,Reports)
-CTS_INPUTS = cat flow/clock_tree_pre.tcl flow/clock_mux_placement.tcl flow/clock_tree_post.tcl; $(call config_section,Clock tree)
+CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_placement.tcl flow/clock_tree_post.tcl; \
+  $(call config_section,Clock tree); $(call config_section,Repair)
+GRT_INPUTS = $(call config_section,Global routing)
+ROUTE_INPUTS = $(call config_section,Detailed routing)
 
 $(eval $(call content_hash,synth,SYNTH_INPUTS))
 $(eval $(call content_hash,constraints,CONSTRAINT_INPUTS))
 $(eval $(call content_hash,floorplan,FLOORPLAN_INPUTS))
 $(eval $(call content_hash,place,PLACE_INPUTS))
 $(eval $(call content_hash,cts,CTS_INPUTS))
+$(eval $(call content_hash,grt,GRT_INPUTS))
+$(eval $(call content_hash,route,ROUTE_INPUTS))
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -82,11 +87,31 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(STAMPS)/cts_trial.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+# Scan stitching, the clock tree and repair on it
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
-cts-trial: $(STAMPS)/cts_trial.done
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.hash
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, the final report with its netlist and DEF, then the GDS
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+cts-trial: $(STAMPS)/cts.done
 	$(call RUN_TCL,scripts/clock_report.tcl,4_clock_report)
 
 # The same trial on whatever placement BUILD_DIR holds, without checking the
@@ -123,10 +148,32 @@ ci:
 	signoff run signoff/typhoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early
 	$(MAKE) floorplan-check-global
 
-# Full flow, as far as it goes, then the whole sign-off. The clock report is
-# left to cts-trial, so that its misses don't keep sign-off from running.
-signoff: $(STAMPS)/cts_trial.done
-	signoff run signoff/typhoon_dpd.toml --out build/signoff_full
+# Full flow to GDS, the whole sign-off, then the project's own checks on the
+# final layout. Every step runs, and the target fails if any of them failed.
+FINAL_NETLIST = $(RESULTS)/6_final.v
+OWN_CHECKS = \
+  "$(MAKE) check-scan-shift NETLIST=$(FINAL_NETLIST)" \
+  "$(MAKE) check-fourstate" \
+  "$(MAKE) check-fourstate NETLIST=$(FINAL_NETLIST)" \
+  "$(MAKE) check-clock-phases" \
+  "$(MAKE) check-clock-phases NETLIST=$(FINAL_NETLIST)" \
+  "$(MAKE) check-clock-final" \
+  "$(MAKE) check-slvt NETLIST=$(RESULTS)/6_final.odb" \
+  "$(MAKE) floorplan-check"
+
+signoff: $(STAMPS)/final.done
+	@failed=""; \
+	signoff run signoff/typhoon_dpd.toml --out build/signoff_full || failed="$$failed sign-off"; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; sh -c "$$step" || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Insertion, skew and port spread on the routed database with its parasitics
+check-clock-final: $(STAMPS)/final.done
+	CLOCK_REPORT_DB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef \
+	  $(call RUN_TCL,scripts/clock_report.tcl,6_clock_report)
 
 clean:
 	rm -rf $(BUILD)

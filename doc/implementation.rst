@@ -25,11 +25,19 @@ Running the flow
      - port buffering, repair and detailed placement
    * - ``make timing-report``
      - setup slack by clock after global and after detailed placement
+   * - ``make cts``
+     - scan stitching, the clock tree and timing repair on it
    * - ``make cts-trial``
-     - clock tree on the placed netlist, then ``scripts/clock_report.tcl``
+     - ``make cts``, then ``scripts/clock_report.tcl`` on the built tree
    * - ``make cts-trial-only``
-     - the same on whatever placement ``BUILD_DIR`` holds, without checking
-       the earlier stages, to compare tree settings on one placement
+     - the tree and the clock report on whatever placement ``BUILD_DIR``
+       holds, without checking the earlier stages, to compare tree settings
+   * - ``make grt``
+     - global routing with repair and antenna repair
+   * - ``make route``
+     - detailed routing, antenna repair and filler cells
+   * - ``make final``
+     - metal fill, the final report, netlist, DEF and SPEF, then the GDS
    * - ``make ci-flow``
      - through global placement, then ``flow/ci_check.tcl`` on the floorplan
        and on the global placement
@@ -40,8 +48,8 @@ Running the flow
    * - ``make ci``
      - the continuous-integration sequence below
    * - ``make signoff``
-     - the flow through the clock tree, then the whole sign-off run (the
-       clock report is ``make cts-trial``)
+     - the flow to GDS, the whole sign-off run, then the own checks on the
+       final layout (``doc/own_checks.rst``)
    * - ``make clean``
      - removes ``build/flow``
 
@@ -293,6 +301,42 @@ since the kit's scan flop has none. Those are the reset synchronizers and the
 clock mux's own registers, and any plain flop under ``u_clock_mux`` is kept
 plain as well.
 
+``flow/scan_stitch.tcl`` stitches the chains on the detailed placement, at
+the start of the clock-tree step. Each of the 16 chains runs from
+``scan_in[i]`` to ``scan_out[i]`` and holds the flops of one clock tree only,
+so no chain needs a lockup latch. The script groups the flops by the net at
+the top of their clock, found through the clock gates, and shares the chains
+among the trees by flop count. A tree's flops are cut by x into as many strips
+as it has chains, and each strip is walked in bands of four rows, alternating
+in x, from the end nearer the scan pins. The kit's scan flop has only QN, so
+every stage inverts. If a strip would end on a synchronizer's first stage, that
+flop changes place with the nearest earlier one, because the crossing check
+takes a first stage that drives a port as a broken synchronizer. The temporary
+SI ties and the ties that held ``scan_out`` low are removed. The chains are
+listed in ``scan_chains.txt`` beside the results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree
+     - Scan flops
+     - Chains
+     - Length
+   * - core clock (``core_clk``)
+     - 16,982
+     - 14 (0 to 13)
+     - 1,213
+   * - feedback clock (``orx_clk_muxed``)
+     - 1,114
+     - 1 (14)
+     - 1,114
+   * - APB clock (``pclk_muxed``)
+     - 169
+     - 1 (15)
+     - 169
+
+The counts are from the flow run on the RTL of the freeze (``runs/runs.rst``).
+
 Placement and timing setup
 --------------------------
 
@@ -358,8 +402,12 @@ order:
    budgets count from the mean register arrival (``PROJECT_SDC`` carries the
    path, since ``SDC_FILE`` is gone at this step).
 
-Timing repair after the tree is not run yet (``SKIP_CTS_REPAIR_TIMING = 1``).
-It goes into the same hook, after the SDC, when the flow continues to routing.
+#. ``repair_design`` and ``repair_timing`` run with both corners loaded and
+   both PLL legs clocked through the mux, so setup is repaired at the slow
+   corner and hold at the fast one for both rates. ``scan_en`` is free in the
+   flow's SDC, so the shift paths get their hold repair as well. The margins
+   are 10 ps for setup and for hold. The stock repair in the tree step is off
+   (``SKIP_CTS_REPAIR_TIMING = 1``) because it would run ahead of the SDC.
 
 ``scripts/clock_report.tcl`` measures each rate mode at the slow corner with
 the mode's PLL clock alone. As in the mode's SDC, the other legs of the mux are

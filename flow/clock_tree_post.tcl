@@ -294,3 +294,19 @@ estimate_parasitics -placement
 # step, so the path comes as PROJECT_SDC.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
+
+# Repair on the built tree
+# Both corners are loaded (CORNERS), and the SDC clocks both mux legs, so
+# setup is repaired against the slow corner and hold against the fast one
+# for both rates, scan paths included, since scan_en is free here. The
+# margins are HOLD_SLACK_MARGIN and SETUP_SLACK_MARGIN.
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+# Worst over both corners
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -28,4 +28,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 931 "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] clock_mux_placement.tcl]

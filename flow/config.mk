@@ -79,10 +79,26 @@ export PROJECT_SDC = $(FLOW_SDC)
 # project's SDC, read again once the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Repair
+# Setup and hold are repaired after the tree and again at global route, at
+# both corners, with these margins in ps, against the sign-off's derates and
+# uncertainties, which the SDC repeats.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
 # Reports
 # The stock metrics time paths from the clock mux inputs, which takes minutes
 # a stage here, so they are skipped. flow/timing_report.tcl gives slack by clock.
 export SKIP_REPORT_METRICS = 1
+
+# Global routing
+# The platform's 0.25 capacity adjustment on M2 to M7, with clock nets on M6
+# and M7. Antennas are repaired after global routing and after detailed
+# routing, five rounds at most each (the flow's defaults).
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -1,6 +1,6 @@
-# Clock insertion, core skew and port-register spread after the clock-tree
-# trial, for each rate mode at the slow corner. Runs in the flow's environment
-# (make cts-trial) and exits with 1 when a limit is missed.
+# Clock insertion, core skew and port-register spread for each rate mode at
+# the slow corner, after the tree or on the routed database. Runs in the
+# flow's environment and exits with 1 when a limit is missed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if { [info exists ::env(CLOCK_REPORT_DB)] } {
@@ -8,9 +8,23 @@ if { [info exists ::env(CLOCK_REPORT_DB)] } {
 } else {
   set database 4_cts.odb
 }
-load_design $database 4_cts.sdc
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
+if { [info exists ::env(CLOCK_REPORT_SDC)] } {
+  set constraints $::env(CLOCK_REPORT_SDC)
+} else {
+  set constraints 4_cts.sdc
+}
+load_design $database $constraints
+
+# Extracted parasitics on a routed database, estimates on a placed one
+if { [info exists ::env(CLOCK_REPORT_SPEF)] } {
+  if { ![file readable $::env(CLOCK_REPORT_SPEF)] } {
+    utl::error FLW 952 "Cannot read $::env(CLOCK_REPORT_SPEF)"
+  }
+  read_spef $::env(CLOCK_REPORT_SPEF)
+} else {
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 set insertion_limit 350.0
