@@ -435,6 +435,26 @@ the same tree gives 359.5 ps, 73.4 ps and 23.5 ps, so about 25 ps of the
 insertion depends on the router keeping the tree on M6 and M7, which only a
 routed run can confirm.
 
+Routing
+-------
+
+Global routing keeps the platform's settings: M2 to M7 for signals, M6 and M7
+for clocks, and a capacity adjustment of 0.25 on every layer. It repairs
+slew, capacitance, setup and hold again with global-route parasitics and then
+antennas, up to five rounds. Detailed routing runs up to 64 iterations and
+repairs antennas again, then the flow places filler cells, adds metal fill
+and writes the GDS, in which the fake macros are empty (``GDS_ALLOW_EMPTY``).
+
+``flow/global_route_pre.tcl`` takes the tree builder's non-default rule
+(double spacing) off the clock nets. Global routing charged each root net
+with that rule about 200 tracks in every routing cell it crossed, against a
+capacity of 13 to 24, so about 60 cells kept 180 tracks of overflow after 25
+rounds while the rest of the design had none. Moving the clock buffers out
+of the crossings of the M6 and M7 straps only moved the overflow, which
+followed the nets. Without the rule the clock nets route at default width and
+spacing on M6 and M7, which leaves them more open to coupling than the plan
+intended. Sign-off does not analyse crosstalk.
+
 Vt plan
 ~~~~~~~
 

@@ -95,6 +95,7 @@ export SKIP_REPORT_METRICS = 1
 # The platform's 0.25 capacity adjustment on M2 to M7, with clock nets on M6
 # and M7. Antennas are repaired after global routing and after detailed
 # routing, five rounds at most each (the flow's defaults).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed routing
