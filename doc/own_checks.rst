@@ -29,6 +29,12 @@ ends with a ``FAIL`` line and a non-zero exit, like a failed check.
      - ``check-slvt``
      - ``scripts/slvt_share.tcl``
      - at most 35% of the standard cells
+   * - Scan shift
+     - ``check-scan-shift``
+     - ``scripts/scan_shift_check.sh``, ``scripts/scan_shift.py``,
+       ``tests/scan_shift/scan_shift_tb.sv``
+     - every chain traced from ``scan_out[i]`` to ``scan_in[i]`` and
+       shifting its pattern with no wrong or unknown bit
 
 The make rules are in ``scripts/checks.mk``. Without ``NETLIST`` the two
 simulations run on the RTL and the SLVT share on
@@ -175,3 +181,167 @@ Each check was also run on a bad input in a scratch copy of the repository.
    * - SLVT share
      - synthesized netlist with every RVT cell renamed to SLVT
      - fail, 87.39%
+
+Scan shift
+----------
+
+After placement the flow stitches every scan flop into one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]`` (``flow/scan_stitch.tcl``). The kit's scan
+flops (``SDFHx1`` to ``SDFHx4``) have only the output ``QN``, so every stage
+inverts, and hold repair can put buffers anywhere along a chain. The check
+finds the chains in a gate netlist on its own and then shifts a pattern
+through all 16 at once. The ``scan_chains.txt`` that the stitching writes
+beside its results is only compared with what the trace finds.
+
+``scripts/scan_shift.py`` reads the flat netlist and takes the pin directions
+from the kit's Verilog models and ``macros/*.sv``. Each chain is walked back
+from ``scan_out[i]``, through pin ``A`` of a buffer (``BUF``, ``HB``) or an
+inverter (``INV``, ``CKINV``) and from the ``QN`` of a scan flop on to its
+``SI``, until it reaches an input port. A chain is broken if the walk meets any
+other cell, an open pin, a constant, a net with no driver or with several, a
+flop that it has passed before or that belongs to another chain, or if it ends
+on any port but ``scan_in[i]``. Walking forward, ``scan_in[i]`` and each
+``QN`` on a chain must reach exactly one ``SI`` or ``scan_out`` port, which
+catches a branch into another chain. Every scan flop must also sit in a chain
+and take its ``SE`` from ``scan_en`` through buffers or an even number of
+inverters. The parity of a chain is its flop count plus its inverter count,
+modulo 2. When ``scan_chains.txt`` lies beside the netlist (or
+``SCAN_CHAINS_RECORD`` names it), each chain's length and end flops must match
+it.
+
+The testbench ``tests/scan_shift/scan_shift_tb.sv`` holds ``test_mode`` and
+``scan_en`` high, so every scan flop is clocked from ``scan_clk``, which runs at
+a 10 ns period. ``rst_n`` and ``presetn`` are low for the first five scan
+clocks, and the PLL clocks, ``pclk`` and all data inputs stay low. Each chain
+gets its own pseudo-random pattern (xorshift32) as long as the longest chain
+plus 100 bits (``SCAN_SHIFT_EXTRA``). ``scan_in`` changes, and ``scan_out`` is
+sampled, 2.5 ns before each rising edge. A bit that enters a chain of length
+L in cycle n must appear at ``scan_out`` in cycle n + L, inverted if the
+parity is odd. The bench runs for the pattern length plus the longest chain,
+so every pattern bit of every chain is compared, and a wrong bit and an unknown
+bit both count as failures. The script then matches each line of the bench
+against the trace and fails on any line that it does not recognize.
+
+The simulation runs in Icarus without delays. In that case a flop clocked some
+buffers further down the tree than its neighbour can take the neighbour's new
+value in the same edge, and the chain looks one flop short. To avoid this, the
+script gives the four ``SDFH`` models 50 ps from clock to ``QN`` in a scratch
+copy of the kit's sequential model file. The test netlist shows the need. Its
+chain 13 has the first flop one buffer and the second seven buffers below the
+clock root, and with the kit's models as installed 54 of that chain's 105 bits
+came out wrong. LVT and SLVT cells are simulated with their RVT twins, as in
+the other checks. The script refuses any Icarus but version 13, because under
+the Icarus 12 in ``/usr/bin`` every bit of ``small_chains.v`` came out
+unknown.
+
+Verilog does not allow an instance and a net of the same name, and Icarus
+rejects such a netlist, but OpenROAD writes one where a flow script names a
+new buffer and its output net alike. The trace lists these instances, the
+simulation copy renames them with the suffix ``_cell``, and the check then
+runs to the end and fails.
+
+``tests/scan_shift/small_chains.v`` is a hand-written netlist of 33 scan flops
+in 16 chains of one to five flops, with an inverting input buffer, two
+inverters before a port, a hold buffer, a functional clock gate and all three
+clock muxes. ``tests/scan_shift/bad_inputs.sh`` writes four broken copies of a
+netlist with ``tests/scan_shift/break_netlist.py`` and runs the check on each.
+Every copy must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change to the copy
+   * - ``swap``
+     - ``SI`` of the middle flops of the two longest chains exchanged
+   * - ``loop``
+     - ``SI`` of the second and fourth flops of the longest chain exchanged
+   * - ``cut``
+     - ``SI`` of the middle flop of the longest chain left open
+   * - ``clock``
+     - ``CLK`` of the middle flop of the longest chain tied low
+
+The clock fault leaves the structure intact, so only the simulation can catch
+it. ``make check-scan-shift`` reads ``6_final.v`` of ``build/flow`` unless
+``NETLIST`` is given, and ``sh tests/scan_shift/bad_inputs.sh`` takes the
+netlist to break as its argument (``small_chains.v`` without one). Scratch
+files go to ``build/scan_shift`` (``SCAN_SHIFT_DIR``) and the broken copies to
+``build/scan_shift/bad_inputs``. Each step of the check is limited to 3,600 s
+(``SCAN_SHIFT_TIMEOUT``).
+
+Scan shift results
+~~~~~~~~~~~~~~~~~~
+
+No final netlist existed yet, so the check ran on ``4_cts.odb`` written out
+by OpenROAD (``read_db`` and ``write_verilog``), with the ``scan_chains.txt``
+of the same run. All 18,265 scan flops are in chains, every ``SE`` comes from
+``scan_en``, and the lengths and end flops agree with ``scan_chains.txt``. The
+chains carry hold buffers but no inverters. The buffer counts below include
+the two port buffers of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock tree
+     - Length
+     - Parity
+     - Buffers
+     - Bits compared
+     - Wrong or unknown
+   * - 0 to 13
+     - ``core_clk``
+     - 1,213 each
+     - inverting
+     - 59 to 607
+     - 1,313 each
+     - 0
+   * - 14
+     - ``orx_clk_muxed``
+     - 1,114
+     - non-inverting
+     - 1,013
+     - 1,313
+     - 0
+   * - 15
+     - ``pclk_muxed``
+     - 169
+     - inverting
+     - 9
+     - 1,313
+     - 0
+
+The bench printed ``scan_shift: PASS`` after 2,526 shift cycles. The
+simulation took 1,401 s and the whole check 1,437 s, with 2.2 GB of memory.
+The check still failed, because 21 instances carry the name of their own
+output net (``clock_gate_group_0`` to ``_8``, ``macro_clock_0`` to ``_10`` and
+``core_clock_root``). They come from ``add_buffer`` in
+``flow/clock_tree_post.tcl``, which gives a new buffer and its output net the
+same name.
+
+The check covers the shift only. Capture with ``scan_en`` low, the reset in
+test mode and the timing of the scan paths are not simulated, and because the
+cells have no delays, the hold buffers are only seen to pass data. The final
+netlist ``6_final.v`` has not been checked yet.
+
+On ``small_chains.v`` the check passes, with 105 bits compared on every chain.
+The broken copies gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``small_chains.v``
+     - ``4_cts.odb`` netlist
+   * - ``swap``
+     - chains 3 and 11 each reach the other's ``scan_in``
+     - chains 0 and 1 each reach the other's ``scan_in``
+   * - ``loop``
+     - chain 11 is three flops long and 2 flops are in no chain
+     - chain 0 is 1,211 flops long and 2 flops are in no chain
+   * - ``cut``
+     - chain 11 ends on an open pin 3 flops back, 2 flops in no chain
+     - chain 0 ends on an open pin 607 flops back, 606 flops in no chain
+   * - ``clock``
+     - chain 11 traces, all 105 of its bits unknown
+     - chain 0 traces, all 1,313 of its bits unknown, the other chains pass

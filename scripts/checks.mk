@@ -16,3 +16,11 @@ check-clock-phases:
 check-slvt:
 	SLVT_DESIGN=$(or $(NETLIST),$(SLVT_DATABASE)) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/slvt_share.tcl
+
+# The scan shift needs stitched chains, so without NETLIST it reads the final netlist.
+SCAN_SHIFT_NETLIST ?= $(or $(BUILD_DIR),build/flow)/results/asap7/typhoon_dpd/base/6_final.v
+
+.PHONY: check-scan-shift
+
+check-scan-shift:
+	FLOW_HOME=$(FLOW_HOME) sh scripts/scan_shift_check.sh $(or $(NETLIST),$(SCAN_SHIFT_NETLIST))
