@@ -54,6 +54,7 @@ CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_pla
   $(call config_section,Clock tree); $(call config_section,Repair)
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)
+FINISH_INPUTS = cat flow/final_pre.tcl; $(call config_section,Finishing)
 
 $(eval $(call content_hash,synth,SYNTH_INPUTS))
 $(eval $(call content_hash,constraints,CONSTRAINT_INPUTS))
@@ -62,6 +63,7 @@ $(eval $(call content_hash,place,PLACE_INPUTS))
 $(eval $(call content_hash,cts,CTS_INPUTS))
 $(eval $(call content_hash,grt,GRT_INPUTS))
 $(eval $(call content_hash,route,ROUTE_INPUTS))
+$(eval $(call content_hash,finish,FINISH_INPUTS))
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -101,7 +103,7 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
 	touch $@
 
 # Metal fill, the final report with its netlist and DEF, then the GDS
-$(STAMPS)/final.done: $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/finish.hash
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	touch $@

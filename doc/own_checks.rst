@@ -1,12 +1,14 @@
 Typhoon-DPD own checks
 ======================
 
-Most checks of the block are made by the sign-off. Three properties that the
+Most checks of the block are made by the sign-off. Some properties that the
 specification asks for are not measured there, so we check them with short
 scripts of our own: that every control output is known once the reset has
-acted, that no phase of the core clock is shorter than 500 ps, and that SLVT
-cells are at most 35% of the standard cells. Each script runs on the RTL today
-and on a gate netlist once there is one. A script that cannot run (a missing
+acted, that no phase of the core clock is shorter than 500 ps, that SLVT
+cells are at most 35% of the standard cells, that every scan chain shifts, that
+the clock tree meets its insertion, skew and port-spread limits, and that the
+floorplan starts at 52% utilization with a 1.25 aspect ratio. ``make signoff``
+runs all of them on the final layout after the sign-off run. A script that cannot run (a missing
 tool, file or netlist, a time-out, or a simulator line it does not recognize)
 ends with a ``FAIL`` line and a non-zero exit, like a failed check.
 
@@ -35,6 +37,16 @@ ends with a ``FAIL`` line and a non-zero exit, like a failed check.
        ``tests/scan_shift/scan_shift_tb.sv``
      - every chain traced from ``scan_out[i]`` to ``scan_in[i]`` and
        shifting its pattern with no wrong or unknown bit
+   * - Clock tree
+     - ``check-clock-final`` (``cts-trial`` after the tree)
+     - ``scripts/clock_report.tcl``
+     - insertion from ``clk_wb`` and ``clk_nb`` at most 350 ps, core skew at
+       most 80 ps, port registers within 30 ps of their mean, slow corner
+   * - Floorplan
+     - ``floorplan-check``
+     - ``scripts/floorplan_check.tcl``
+     - ``CORE_UTILIZATION`` 52, ``CORE_ASPECT_RATIO`` 1.25, pins, macros and
+       scan flops as planned
 
 The make rules are in ``scripts/checks.mk``. Without ``NETLIST`` the two
 simulations run on the RTL and the SLVT share on
@@ -111,8 +123,9 @@ as wideband (1.0 ns) or narrowband (1.356 ns) and counts the changes between
 them. The check fails on any phase under 500 ps, on an unknown core clock, on
 fewer changes of the clock than rate changes requested, on a status that does
 not arrive, and on fewer than 2,000 high phases. A run takes under a minute on
-the RTL and six minutes on the synthesized netlist, for which the script allows
-600 s.
+the RTL and six minutes on the synthesized netlist. On the final netlist, with
+the sign-off run beside it, it was stopped at the first limit of 600 s, so a
+netlist now gets 2,400 s.
 
 Because the simulation has no delays, the check measures the phases that the
 mux's logic produces, not the duty cycle after real cells or the clock tree.
@@ -130,6 +143,16 @@ whose master is a standard cell, leaving out taps, fillers and decaps (``CORE
 WELLTAP`` and ``CORE SPACER`` in the kit's LEF) and the macros, and fails when
 more than 35% of them end in ``_SL``. Tie cells are counted. The share is by
 instance count, not by area or leakage.
+
+Clock tree and floorplan
+------------------------
+
+``clock_report.tcl`` runs in the flow's environment on the database after the
+tree, or on ``6_final.odb`` with the extracted ``6_final.spef`` for
+``check-clock-final``. It times each rate mode at the slow corner with that
+mode's PLL clock alone, as ``doc/implementation.rst`` describes, and exits with
+1 on any miss. ``floorplan_check.tcl`` reads the flow's settings and the placed
+database, and prints ``ok`` or ``MISS`` for each target.
 
 Results
 -------
@@ -181,6 +204,13 @@ Each check was also run on a bad input in a scratch copy of the repository.
    * - SLVT share
      - synthesized netlist with every RVT cell renamed to SLVT
      - fail, 87.39%
+   * - Clock tree
+     - the tree of trial L with its clock wires estimated on M5
+     - fail, insertion 359.5 ps against 350 (``runs/clock_tree_trials.rst``)
+   * - Floorplan
+     - the placed database of the freeze run with ``CORE_ASPECT_RATIO=1.30``
+       given to ``make floorplan-check``
+     - fail, ``MISS CORE_ASPECT_RATIO is 1.25 (1.30)``
 
 Scan shift
 ----------

@@ -101,6 +101,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# Finishing
+# The kit has no metal-fill rules in the flow, so only filler cells fill the
+# rows. The fake macros' GDS is empty (GDS_ALLOW_EMPTY, with the macros).
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

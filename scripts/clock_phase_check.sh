@@ -15,8 +15,9 @@ netlist=${1:-}
 if [ -n "$netlist" ]; then
   [ -r "$netlist" ] || fail "cannot read the netlist $netlist"
   netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
-  # The sequence takes about six minutes on the synthesized netlist.
-  time_limit=${CLOCK_PHASE_TIMEOUT:-600}
+  # The sequence takes about six minutes on the synthesized netlist and over
+  # ten on the final one, under load.
+  time_limit=${CLOCK_PHASE_TIMEOUT:-2400}
 else
   time_limit=${CLOCK_PHASE_TIMEOUT:-120}
 fi
