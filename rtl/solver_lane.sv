@@ -57,8 +57,6 @@ module solver_lane #(
     return chain;
   endfunction
 
-  logic [W-1:0]         resolve_sum;
-  logic [W-1:0]         resolve_carry;
   logic [12:0]          part_total [PARTS];
   logic [11:0]          part [PARTS];
   logic [11:0]          part_incremented [PARTS];
@@ -117,13 +115,11 @@ module solver_lane #(
   end
 
   always_ff @(posedge clk) begin
-    resolve_sum     <= sum_step[4];
-    resolve_carry   <= carry_step[4];
     amount_stage[0] <= amount;
     tag_stage[0]    <= tag;
 
     for (int k = 0; k < PARTS; k++) begin
-      part_total[k] <= {1'b0, resolve_sum[12 * k +: 12]} + {1'b0, resolve_carry[12 * k +: 12]};
+      part_total[k] <= {1'b0, sum[12 * k +: 12]} + {1'b0, carry[12 * k +: 12]};
     end
     amount_stage[1] <= amount_stage[0];
     tag_stage[1]    <= tag_stage[0];
