@@ -1,10 +1,12 @@
 Implementation runs
 ===================
 
-Every run below stopped before routing, so hold, global-route overflow and
-DRC are not known yet. Slack is setup slack of ``clk_wb`` at the slow corner
-with placement parasitics and ideal clocks, and the overflow is that of global
-placement. Area is standard-cell area, without the 3,230 um2 of macros and
+Every run but the last stopped before routing. For those, slack is setup
+slack of ``clk_wb`` at the slow corner with placement parasitics and ideal
+clocks, and the overflow is that of global placement. The first full pass
+gives the sign-off's figures on the routed and extracted layout, with
+propagated clocks over all modes and corners, and the overflow of global
+routing. Area is standard-cell area, without the 3,230 um2 of macros and
 without taps.
 
 .. list-table::
@@ -55,6 +57,15 @@ without taps.
      - 0.0998
      - not routed
      - 19,506
+   * - first full pass
+     - same RTL, scan, repair after the tree, flow of 38984a1
+     - GDS and ``signoff run``
+     - +9.5
+     - 0
+     - -2.8 ps (1 endpoint, functional); -38.7 ps (shift-mode outputs)
+     - 0
+     - 0 router violations, 0 deck markers
+     - 20,469
 
 The records of the runs that decided something are:
 
@@ -63,7 +74,11 @@ The records of the runs that decided something are:
 * ``runs/synthesis_mapping.rst``, the cell count and the choice of
   ``-noabc``,
 * ``runs/clock_tree_trials.rst``, the clock tree as built,
-* ``runs/newest_rtl.rst``, the newest RTL through placement and the tree.
+* ``runs/newest_rtl.rst``, the newest RTL through placement and the tree,
+* ``runs/first_full_pass.rst``, the first run to GDS and the whole sign-off.
+
+``runs/routed.png`` shows the routed layout of the first full pass, drawn from
+its GDS by ``scripts/routed_picture.py``.
 
 ``runs/placed.png`` shows the detailed placement of the newest RTL, drawn by
 ``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``. Each cell is
