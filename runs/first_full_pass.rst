@@ -106,7 +106,9 @@ It failed these:
   names the flops after them, and recodes four state machines, so the check
   pairs the wrong registers. All 319 outputs are proved equal, and equiv and
   gatesim pass.
-* ``record``: no recorded figures existed yet.
+* ``record``: no recorded figures existed yet. A run of the checks that give
+  the main figures with ``--record`` (size, placement, bench, power, slack,
+  exceptions, constrained and routing) then wrote ``runs/signoff.csv``.
 
 A trial synthesis that maps the arrays to flops word by word before the
 memory passes and leaves out FSM recoding (``proc``, ``memory_collect``,
