@@ -432,8 +432,10 @@ With it (trial L) the clock report gives 334.3 ps of insertion from
 port-register spread, all within the limits. These figures rest on placement
 parasitics with the clock wires on M6. With the clock wires estimated on M5
 the same tree gives 359.5 ps, 73.4 ps and 23.5 ps, so about 25 ps of the
-insertion depends on the router keeping the tree on M6 and M7, which only a
-routed run can confirm.
+insertion depends on the router keeping the tree on M6 and M7. The routed
+layout of the first full pass confirms it: with extracted parasitics the
+report gives 314.6 ps from ``clk_wb``, 316.2 ps from ``clk_nb``, 68.2 ps of
+core skew and 18.7 ps of port-register spread (``runs/first_full_pass.rst``).
 
 Routing
 -------
@@ -507,6 +509,9 @@ orientation, its channel, its edge and its keep-out) and failed.
 
 Results
 -------
+
+The results of the first run to GDS are in ``runs/first_full_pass.rst``. The
+rest of this section is the placed run that came before it.
 
 The newest RTL was taken through detailed placement and the clock-tree trial
 with the flow SDC and 8 threads, in 42 minutes. The figures are at the slow
