@@ -64,12 +64,11 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # Scan ports
 # In the functional modes the tester holds scan_in, which reaches only SI
-# pins that scan_en deselects, and nothing samples scan_out, which follows the
-# last flop of its chain. Both keep a bound on their wire delay only.
+# pins that scan_en deselects: it keeps a bound on its wire delay only.
+# scan_out needs no bound: test_mode, held at 0, closes the AND2 at the end
+# of each chain, so the port is constant and no path reaches it.
 set_max_delay $::rate_period -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay $::rate_period -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # Both resets assert asynchronously and release through synchronizers, so

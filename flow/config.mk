@@ -105,9 +105,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO
-# Hold is repaired to a margin of 5 ps on the extracted routed database. The
-# first full run read 2.8 ps less hold slack at sign-off than at global route.
-export ECO_HOLD_MARGIN = 5
+# Hold is repaired to a margin of 12 ps on the extracted routed database.
+# The first full run read 2.8 ps less hold slack at sign-off than at global
+# route; the closure run's ECO repaired to 5 ps, and after the block was
+# routed again sign-off read one scan path 5.6 ps slower (-0.6 ps).
+export ECO_HOLD_MARGIN = 12
 export ECO_SETUP_MARGIN = 0
 
 # Finishing

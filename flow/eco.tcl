@@ -62,9 +62,13 @@ foreach inst [$block getInsts] {
 # The repair estimates each net that it changes from its global route, and
 # the router adds nothing to nets that keep their detailed wires. Patching
 # the old wires in place left broken nets in a trial, so every signal wire is
-# removed and the whole block is routed again after the repair. The extracted
-# wires are read again over the global-route estimate, so the repair still
-# judges every unchanged net by its routed wire.
+# removed and the whole block is routed again after the repair. The
+# parasitics come from the global routes first, so that every net the repair
+# adds or changes is estimated from its own incremental global route: without
+# that, the nets that the closure run's ECO buffered were estimated with
+# wire-load models (EST-0027) and four of their pins broke the slew limit once
+# routed. The extracted wires are then read over the estimate, so the repair
+# still judges every unchanged net by its routed wire.
 remove_fillers
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -73,6 +77,7 @@ foreach net [$block getNets] {
 }
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
 read_spef $spef
 global_route -start_incremental
 

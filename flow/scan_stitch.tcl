@@ -212,8 +212,8 @@ foreach strip $strips {
     }
   }
 
-  # The last QN out to scan_out[index] through an AND2 with test_mode at the
-  # pin. The last flop has no reset, so without the gate scan_out would be
+  # The last QN out to scan_out[index] through an AND2 with test_mode and a
+  # port buffer at the pin. The last flop has no reset, so without the gate scan_out would be
   # unknown after reset in the functional modes.
   set out_bterm [$block findBTerm "scan_out\[$index\]"]
   set out_net [$out_bterm getNet]
@@ -236,10 +236,20 @@ foreach strip $strips {
     $buffer_input disconnect
     $buffer_input connect $gated_net
   } else {
+    # A port buffer of its own after the gate, so that the port meets a
+    # buffer and the gate sees only the buffer's input
     if { $old_driver != "NULL" } {
       $old_driver disconnect
     }
-    [$out_gate findITerm Y] connect $out_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$out_gate findITerm Y] connect $gated_net
+    set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$out_buffer findITerm A] connect $gated_net
+    [$out_buffer findITerm Y] connect $out_net
+    $out_buffer setLocation $out_x $out_y
+    $out_buffer setPlacementStatus PLACED
+    # Setup repair may not unbuffer it
+    $out_buffer setDoNotTouch 1
   }
 
   puts $chain_file [format "%d %d %s %s %s" $index [llength $ordered] $root \
