@@ -101,3 +101,35 @@ check-views-bad-inputs:
 # The committed pin table, from the same database
 pin-order: $(VIEWS_DIR)/pin_order.csv
 	cp $< doc/pin_order.csv
+
+# Slack of the SRAM macro paths
+# One OpenROAD session for each mode and corner, then the table from their
+# results. The sessions run again on every call.
+MACRO_SLACK_SPEF_slow ?= $(VIEWS_DIR)/typhoon_dpd_slow.spef
+MACRO_SLACK_SPEF_fast ?= $(VIEWS_DIR)/typhoon_dpd_fast.spef
+MACRO_SLACK_OUT ?= $(BUILD)/macro_slack.rst
+MACRO_SLACK_DIR ?= $(basename $(MACRO_SLACK_OUT))
+MACRO_SLACK_MODES = wideband narrowband
+MACRO_SLACK_RESULTS = $(foreach mode,$(MACRO_SLACK_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+  $(MACRO_SLACK_DIR)/$(mode)_$(corner).result))
+
+.PHONY: macro-slack
+
+macro-slack: $(MACRO_SLACK_RESULTS)
+	MACRO_SLACK_STEP=table MACRO_SLACK_DIR=$(abspath $(MACRO_SLACK_DIR)) MACRO_SLACK_MODES='$(MACRO_SLACK_MODES)' \
+	  MACRO_SLACK_OUT=$(abspath $(MACRO_SLACK_OUT)) $(VIEWS_OPENROAD) scripts/macro_slack.tcl
+	cat $(MACRO_SLACK_OUT)
+
+define macro_slack_session
+$(MACRO_SLACK_DIR)/$(1)_$(2).result: FORCE
+	mkdir -p $(MACRO_SLACK_DIR)
+	rm -f $$@
+	MACRO_SLACK_STEP=session MACRO_SLACK_MODE=$(1) MACRO_SLACK_CORNER=$(2) \
+	  MACRO_SLACK_DB=$(abspath $(VIEWS_DB)) MACRO_SLACK_SPEF=$(abspath $(MACRO_SLACK_SPEF_$(2))) \
+	  MACRO_SLACK_SDC=$(abspath constraints/$(1).sdc) MACRO_SLACK_LIBS='$(VIEWS_LIBS_$(2))' \
+	  MACRO_SLACK_PLATFORM=$(VIEWS_PLATFORM) MACRO_SLACK_RESULT=$$(abspath $$@) \
+	  $(VIEWS_OPENROAD) scripts/macro_slack.tcl > $(MACRO_SLACK_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(MACRO_SLACK_DIR)/$(1)_$(2).log; echo "macro-slack: $(1) $(2) failed, see $(MACRO_SLACK_DIR)/$(1)_$(2).log"; exit 1; }
+	grep '^macro_slack:' $(MACRO_SLACK_DIR)/$(1)_$(2).log
+endef
+$(foreach mode,$(MACRO_SLACK_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call macro_slack_session,$(mode),$(corner)))))
