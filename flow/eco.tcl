@@ -88,6 +88,43 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
+# Endpoints left under the hold margin
+# repair_timing -hold leaves a few endpoints in a round (RSZ-0064): a trial
+# at 12 ps stopped at +4.9 ps on one SI pin. Each such pin gets a buffer of
+# its own in front of it, where its setup slack can take the delay. This is
+# done once: in a trial, further rounds stacked buffers on the same paths and
+# setup fell by 25 ps. The names are taken first, since every insertion
+# invalidates the paths.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+  -group_path_count 500 -endpoint_path_count 1] {
+  lappend hold_pins [get_full_name [$path_end pin]]
+}
+set patched 0
+foreach name $hold_pins {
+  set pin [get_pins -quiet $name]
+  if { $pin == {} } {
+    utl::warn FLW 998 "Hold at port $name left"
+    continue
+  }
+  set setup_path [find_timing_paths -path_delay max -to $pin]
+  if { [llength $setup_path] == 0 } {
+    continue
+  }
+  set setup_slack [get_property [lindex $setup_path 0] slack]
+  if { $setup_slack < 60.0 } {
+    utl::warn FLW 996 [format "Hold at %s left: setup slack %.1f ps" $name $setup_slack]
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set location [lmap coordinate [$inst getLocation] { ord::dbu_to_microns $coordinate }]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+    -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+  incr patched
+}
+utl::info FLW 997 "Hold buffers in front of single pins: $patched"
+report_state "repaired"
+
 # Legal placement of the new and resized cells
 # Every cell that kept its master is locked while the placer runs, so the
 # placement that the repair judged stays as it was.
