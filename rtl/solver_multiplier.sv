@@ -25,6 +25,8 @@ module solver_multiplier (
   logic [8:0][71:0]   final_rows;
   logic [71:0]        sum_next;
   logic [71:0]        carry_next;
+  logic [65:0]        sum_low;
+  logic [66:0]        carry_low;
 
   // operands
   always_ff @(posedge clk) begin
@@ -75,9 +77,17 @@ module solver_multiplier (
     .carry (carry_next)
   );
 
+  // product rows
+  // Above bit 65 only the sign constant's ones reach the compressor, so
+  // sum_next[71:66] is always ones and carry_next[71:67] always zeros. Those
+  // bits are tied and not registered: synthesis drops such registers, and in
+  // the RTL they would start undefined and differ from the netlist.
   always_ff @(posedge clk) begin
-    sum   <= sum_next;
-    carry <= carry_next;
+    sum_low   <= sum_next[65:0];
+    carry_low <= carry_next[66:0];
   end
+
+  assign sum   = {6'h3f, sum_low};
+  assign carry = {5'h00, carry_low};
 
 endmodule

@@ -5,6 +5,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${SOLVER_WORK:-$root/build/solver/unit}
 mkdir -p "$work"
+yosys -q -l "$work/constant_bits.log" -p "read_slang --top solver_multiplier $root/rtl/solver_multiplier.sv \
+  $root/rtl/carry_save_compressor.sv; script $here/constant_bits.ys" > /dev/null
 python3 "$here/vectors.py" "$work/vectors"
 verilator --binary -j 2 --timescale 1ns/1ps --top-module tb_solver -Mdir "$work/obj" -o tb_solver \
   "$root/rtl/solver_multiplier.sv" "$root/rtl/carry_save_compressor.sv" "$root/rtl/solver_lane.sv" "$root/rtl/divider.sv" \
