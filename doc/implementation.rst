@@ -348,10 +348,11 @@ listed in ``scan_chains.txt`` beside the results.
      - 168
 
 The counts are from the closure run (``runs/closure_run.rst``). Each chain's
-last flop leaves through an AND2 with ``test_mode`` at the ``scan_out`` pin, so
-the port is low in the functional modes, as the RTL ties it. The last flop
-has no reset, and without the gate the four-state check found every
-``scan_out`` unknown after reset.
+last flop leaves through an AND2 with ``test_mode`` and a BUFx4 at the
+``scan_out`` pin, so the port is low in the functional modes, as the RTL ties
+it, and meets a buffer as every other port does. The last flop has no reset,
+and without the gate the four-state check found every ``scan_out`` unknown
+after reset.
 
 The shift time is set by the longest chain. Spread evenly over 16 chains,
 18,220 flops would give 1,139 per chain, 6% fewer shift cycles than 1,210, but
@@ -493,10 +494,16 @@ ECO
 
 ``flow/eco.tcl`` runs on the routed database before the final stage. It
 extracts the wires, reads them at both corners with both PLL legs clocked, and
-repairs when setup is under 0 ps, hold under 5 ps or any slew or capacitance
-is over its limit. The first full pass read 2.8 ps less hold slack at sign-off
-than at global routing, hence the 5 ps. Setup is repaired by sizing and pin
-swaps only, and hold by buffers. Every cell that keeps its master is locked
+repairs when setup is under 0 ps, hold under 12 ps or any slew or capacitance
+is over its limit. The closure run repaired hold to 5 ps, and after the block
+was routed again sign-off read one scan path 5.6 ps slower, hence the 12 ps.
+Setup is repaired by sizing and pin swaps only, and hold by buffers. The
+repair reads the extracted wires for every net that it leaves alone, and the
+global route for every net that it adds or changes: with wire-load estimates
+in their place, four nets that the closure run's ECO buffered came out over
+the slew limit once routed. Hold repair can stop short of the margin on a few
+pins (RSZ-0064), and each such pin then gets a buffer of its own in front of
+it, where its setup slack allows. Every cell that keeps its master is locked
 while the new cells are placed. The stage then routes the whole block again,
 because the repair needs a global route for every net that it changes, and
 the router adds none to nets that keep their detailed wires. Patching the old

@@ -270,9 +270,9 @@ new buffer and its output net alike. The trace lists these instances, the
 simulation copy renames them with the suffix ``_cell``, and the check then
 runs to the end and fails.
 
-Each chain leaves through an AND2 whose other input is ``test_mode``
-(``flow/scan_stitch.tcl``), so that ``scan_out`` is low in the functional
-modes. The trace passes such a gate only when its other input comes from the
+Each chain leaves through an AND2 whose other input is ``test_mode``, and a
+port buffer after it (``flow/scan_stitch.tcl``), so that ``scan_out`` is low in
+the functional modes. The trace passes such a gate only when its other input comes from the
 ``test_mode`` port through buffers.
 
 ``tests/scan_shift/small_chains.v`` is a hand-written netlist of 33 scan flops
