@@ -140,9 +140,13 @@ times the plan, and only the RTL can bring it closer to the plan.
 Floorplan
 ---------
 
-The core is sized by ORFS from the synthesized cell and macro area at 52%
+The outline was sized by ORFS from the synthesized cell and macro area at 52%
 utilization, with a height of 1.25 times the width and 2.16 um between die and
-core. The footprint hook (``flow/footprint.tcl``) records the utilization right
+core, and is now fixed at the closure run's (``DIE_AREA`` and ``CORE_AREA``):
+die 186.084 um x 231.525 um (43,083 um2), core 181.764 um x 227.07 um. Left to
+the utilization, a later synthesis of 12 um2 more kept the same core but got a
+die 0.05 um wider and 0.06 um taller, 43,106 um2, which is over the 43,100 um2
+goal. The footprint hook (``flow/footprint.tcl``) records the utilization right
 after the outline is made, before the floorplan removes the ABC buffers and
 swaps in the scan flops. It is kept in the database as the property
 ``starting_utilization`` for the floorplan check.
@@ -554,7 +558,8 @@ unconstrained endpoints. Before the flow SDC existed, the development SDC cut
 clock gates.
 
 ``scripts/floorplan_check.tcl`` holds the placed design and the flow settings
-to the targets: utilization at the floorplan (52 +/- 0.25%), aspect 1.25, the
+to the targets: the die area (at most 43,100 um2), an outline given by
+``DIE_AREA`` and ``CORE_AREA``, utilization at the floorplan (52 +/- 0.25%), aspect 1.25, the
 macros' edges, pairs, channel and orientation, the 2 um keep-outs and the cells
 inside them (on the detailed placement), the pin side of every interface with
 its count, ``ft_in[i]`` and ``ft_out[i]`` at one x, ``clk_wb`` next to

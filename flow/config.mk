@@ -37,9 +37,12 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_TEST_PORT = test_mode
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.25
-export CORE_MARGIN = 2.16
+# The outline is fixed at the one that 52% utilization and aspect 1.25 gave
+# for the closure run (43,083 um2). Derived again from the utilization, the
+# die of a later synthesis came out 0.05 um wider and 0.06 um taller
+# (43,106 um2, over the 43,100 um2 goal) around the same core.
+export DIE_AREA = 0 0 186.084 231.525
+export CORE_AREA = 2.16 2.16 183.924 229.230
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

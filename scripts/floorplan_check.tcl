@@ -51,11 +51,15 @@ proc microns { value } {
 }
 
 # Flow settings
-check { $::env(CORE_UTILIZATION) == 52 } "CORE_UTILIZATION is 52 ($::env(CORE_UTILIZATION))"
-check { $::env(CORE_ASPECT_RATIO) == 1.25 } "CORE_ASPECT_RATIO is 1.25 ($::env(CORE_ASPECT_RATIO))"
+check { ![info exists ::env(CORE_UTILIZATION)] || $::env(CORE_UTILIZATION) == "" } \
+  "outline fixed by DIE_AREA and CORE_AREA, not by CORE_UTILIZATION"
 check { $::env(MAX_ROUTING_LAYER) == "M7" } "MAX_ROUTING_LAYER is M7 ($::env(MAX_ROUTING_LAYER))"
 
 # Outline and utilization
+set die_box [$block getDieArea]
+set die_area [expr { [microns [$die_box dx]] * [microns [$die_box dy]] }]
+check { $die_area <= 43100.0 } [format "die %.3f x %.3f um, %.0f um2" \
+  [microns [$die_box dx]] [microns [$die_box dy]] $die_area]
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_bottom [$core yMin]
