@@ -167,6 +167,8 @@ ci:
 	signoff run signoff/typhoon_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	set -e; for bench in tests/unit/*/run.sh; do echo "== $$bench"; sh $$bench; done
 	python3 tests/unit/cfr/run_cfr.py
+	yosys -q -p "read_slang --top sum_bit4_check tests/unit/cfr/sum_bit4_check.sv rtl/cfr_multiply.sv \
+	  rtl/carry_save_compressor.sv; script tests/unit/cfr/sum_bit4.ys" > build/sum_bit4.log
 	$(MAKE) ci-flow
 	signoff run signoff/typhoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early
 	$(MAKE) floorplan-check-global

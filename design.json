@@ -115,7 +115,8 @@
       "+test=dead_pll",
       "+test=registers",
       "+test=adapt_aborts",
-      "+test=solver_errors"
+      "+test=solver_errors",
+      "+test=strong_feedback"
     ]
   },
   "spec": "doc/specification.rst",

@@ -270,6 +270,13 @@ Runs
        cleared, no swap without ``ARM``, ``SOLVED`` cleared when the pending
        solve is replaced, the coefficients and cycle counts of the last solve
        and the output with its tables from the planned marker.
+   * - ``strong_feedback``
+     - ``ADAPT`` with ``ARM`` set on loud traffic, ``ORX_GAIN`` 0xFFFF and
+       ``TRACE_FLOOR`` 0xFFFFFFFF, so that the feedback saturates and many
+       samples have a magnitude of 2^15 or more.
+     - ``ERR_TRACE`` and no swap, then 11 Gram entries read back, all of them
+       on the fourth basis order: its diagonal entry at each of the four
+       delays, R(0, 3), R(3, 4), R(3, 18) and its four entries of r.
    * - ``registers``
      - Every register of the map, with ``scan_clk`` running.
      - Reset values, writable fields and their widths, read-only registers
@@ -383,6 +390,66 @@ These are not checked by this bench:
      - with it inverted, an access starts at most one core cycle later, and a
        request left over from a core reset is dropped by the bridge
 
+Surviving mutants
+-----------------
+
+The sign-off mutant check left six survivors on the bench of eleven runs. Each
+was traced to the output it changes, and the table gives the outcome. Two of
+them are proved to change no output, with a Yosys ``sat`` proof that also fails
+when the property is made false on purpose. With ``strong_feedback`` added, the
+sign-off run of the bench, coverage and mutant checks reports the fourth-order
+product mutant as caught by that run and the other five as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Outcome
+   * - ``cfr_multiply.sv:48``, ``u_cfr_1.correct_i.sum_row[4]`` stuck at 1
+     - the total of the correction multiply by 16 whenever the bit is 0
+     - equivalent. ``tests/unit/cfr/sum_bit4.ys`` proves that the bit is set
+       whenever bits 14:4 of the total are all ones, which is the only case in
+       which adding 16 moves the product. The proof holds for every gain, not
+       only up to 1.0.
+   * - ``correlator_multiply.sv:32``, ``rows[525]`` of the fourth-order Q
+       product stuck at 1
+     - adds 2^30 to the product when the third-order Q value is negative and
+       the magnitude is 2^15 or more, so the fourth basis order of Q changes
+     - caught by ``strong_feedback``. No earlier run had feedback that strong,
+       because the amplifier model gives at most about 17,800 per component at
+       the default gain.
+   * - ``recip_sqrt.sv:36``, ``pair_set[10]`` stuck at 0 in ``first_set``
+     - the feedback magnitude of samples with I^2 + Q^2 below 4096 (the pair is
+       the top one only there)
+     - stays, not proved. An enumeration of every I and Q from -64 to 63,
+       run once against the correlator model in a scratch script that is not
+       part of the repository, found the mutated magnitude at or below 90 and
+       every higher basis order rounding to zero with either magnitude, for
+       both readings of the mutant (``first_set[10]`` forced low, or bit 10
+       dropped from the lower-pair test). That points to an equivalent mutant,
+       but no proof or committed check stands behind it.
+   * - ``solver.sv:1204``, ``if (start)`` taken as true for ``err_saturate``
+     - clears the solver's ``err_saturate`` in every idle cycle
+     - equivalent. ``tests/unit/solver/err_saturate_idle.ys`` proves by
+       induction that the flag differs only in idle and never while ``done``
+       is high, and the adaptation controller samples it only with ``done``.
+   * - ``core_handshake.sv:42``, ``armed`` inverted
+     - every core register access starts one core cycle later
+     - stays. The acknowledge comes at most five core periods (6.8 ns in
+       narrowband) after the request, or six with the mutant (8.1 ns), so both
+       are taken by the same ``pclk`` edge and ``apb_pready`` does not move.
+       Only the core cycle in which a write lands moves, and the bench does not
+       pin that cycle to the sample stream, because the specification leaves
+       it open.
+   * - ``solver.sv:1078``, ``state == S_IDLE`` stuck at 0 for ``issued_job``
+     - ``start`` no longer clears the job count and ``issued_job``
+     - stays, not proved. The solver leaves idle only once the count is zero,
+       and in the block ``start`` follows a capture and a reduction of 58,910
+       cycles, long after the last result has left the lanes. A proof needs an
+       invariant over the lane pipeline, and a test would need ``start`` within
+       a few cycles of the end of a solve, which no input can cause.
+
 Results
 -------
 
@@ -393,6 +460,9 @@ quieter machine reaches, they would take about 37 s. Nearly all of the time
 goes to the design on each core clock edge, so only fewer cycles make a run
 faster. Nine adaptations reduce a
 capture in 58,910 cycles each, and these alone take about 530 us.
+The table predates ``strong_feedback``. In the sign-off run of the bench,
+coverage and mutant checks that first included it, that run simulated 67 us
+in 2.0 s, and the twelve runs took 22.6 s together.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import correlator  # noqa: E402
 import typhoon_dpd as top  # noqa: E402
 from recip_sqrt import recip_sqrt  # noqa: E402
 
@@ -45,6 +46,7 @@ FRAME_LENGTH = 0x200
 FRAME_PHASE = 0x204
 ORX_GAIN = 0x208
 ORX_OFFSET = 0x20C
+TRACE_FLOOR = 0x21C
 
 
 def tag(text):
@@ -597,6 +599,38 @@ def no_feedback():
     return case
 
 
+def strong_feedback():
+    case = Case("strong_feedback")
+    config = TRAFFIC.copy(orx_gain=0xFFFF, trace_floor=0xFFFFFFFF)
+    frame_length = 2048
+    first_marker = 300
+    program(case, 0, config_writes(config) + [(FRAME_LENGTH, frame_length),
+                                              (FRAME_PHASE, frame_length - first_marker),
+                                              (ORX_OFFSET, ORX_DELAY), (TRACE_FLOOR, config.trace_floor)])
+    case.add("VALS", [frame_length, first_marker, 100])
+
+    seed = 0x57F0B001
+    phases = [(LOUD, 1000), (IDLE, 200)]
+    segment = run_segment(config, seed, phases)
+    add_segment(case, 0, seed, phases, segment.outputs, [(first_marker - 100, 400, False)], (0, 1200))
+
+    # At four times the gain the feedback saturates, and many samples reach a
+    # magnitude of 2^15 or more. The trace floor at its maximum stops the solver
+    # before it works on the Gram memory, so the entries can be read back.
+    result = adapted(config, segment, first_marker)
+    if not result["err_trace"]:
+        raise SystemExit("strong feedback passes the trace floor")
+    strong = [(i, q) for i, q in result["fb"] if correlator.magnitude(i, q) >= 1 << 15 and q < 0]
+    if len(strong) < 8:
+        raise SystemExit(f"strong feedback has only {len(strong)} samples of magnitude 2^15 or more")
+    fourth = [5 * m + 3 for m in range(4)]
+    chosen = [top.gram_entry(term, term) for term in fourth] + [top.gram_entry(0, 3), top.gram_entry(3, 4),
+                                                                top.gram_entry(3, 18)]
+    chosen += [210 + term for term in fourth]
+    gram_record(case, result["entries"], chosen)
+    return case
+
+
 def dead_pll():
     case = Case("dead_pll")
     config = TRAFFIC
@@ -626,7 +660,7 @@ def registers():
 
 
 RUNS = [workload, rate_switch, resets, peaks, capture_errors, idle_capture, no_feedback, dead_pll, registers,
-        adapt_aborts, solver_errors]
+        adapt_aborts, solver_errors, strong_feedback]
 
 
 def main():

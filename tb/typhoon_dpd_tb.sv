@@ -1276,15 +1276,15 @@ module typhoon_dpd_tb;
     expect_register(STATUS, 32'h1 << BYPASS_BIT, 32'h1 << BYPASS_BIT);
   endtask
 
-  // runs: idle_capture and no_feedback
+  // runs: idle_capture, no_feedback and strong_feedback
 
   task automatic expect_trace_error();
     logic [31:0] value;
     wait_adaptation_idle(8000, "reduction and solve");
     read_register(ADAPT_STATUS, value);
-    check(value[ERR_TRACE_BIT], $sformatf("degenerate capture gave no ERR_TRACE (status %08h)", value));
+    check(value[ERR_TRACE_BIT], $sformatf("capture below the trace floor gave no ERR_TRACE (status %08h)", value));
     check(value[CAPTURED_BIT] && !value[SOLVED_BIT] && value[ARMED_BIT],
-          $sformatf("degenerate capture left status %08h", value));
+          $sformatf("capture below the trace floor left status %08h", value));
     expect_register(SWAP_COUNT, 32'h0);
   endtask
 
@@ -1297,22 +1297,11 @@ module typhoon_dpd_tb;
     expect_register(STATUS, 32'h1 << BYPASS_BIT, (32'h1 << BYPASS_BIT) | (32'h1 << ACTIVE_BANK_BIT));
   endtask
 
-  task automatic run_idle_capture();
-    int frame_length = int'(value_of("VALS", 0));
+  // The trace check stops the solver before it works on the Gram memory.
+  task automatic check_gram_entries();
     logic [31:0] data [4];
     int length;
-    int start;
-
-    apply_program(0);
-    write_register(ADAPT_CTRL, ARM);
-    start_segment(0);
-    wait_g(int'(value_of("VALS", 2)));
-    write_register(ADAPT_CTRL, ADAPT);
-    wait_segment_done();
-    expect_trace_error();
-
-    // the trace check stops the solver before it works on the Gram memory
-    start = find_record("GRAM", length);
+    int start = find_record("GRAM", length);
     check(length > 0, "no Gram entries in the case file");
     for (int k = 0; start >= 0 && k < length; k += 5) begin
       readback(SOURCE_GRAM, int'(case_words[start + k]), data, 4);
@@ -1321,6 +1310,19 @@ module typhoon_dpd_tb;
               $sformatf("Gram entry %0d word %0d is %08h, model %08h", case_words[start + k], w, data[w],
                         case_words[start + k + 1 + w]));
     end
+  endtask
+
+  task automatic run_idle_capture();
+    int frame_length = int'(value_of("VALS", 0));
+
+    apply_program(0);
+    write_register(ADAPT_CTRL, ARM);
+    start_segment(0);
+    wait_g(int'(value_of("VALS", 2)));
+    write_register(ADAPT_CTRL, ADAPT);
+    wait_segment_done();
+    expect_trace_error();
+    check_gram_entries();
     check_no_swap_after(frame_length);
   endtask
 
@@ -1335,6 +1337,19 @@ module typhoon_dpd_tb;
     wait_segment_done();
     expect_trace_error();
     check_no_swap_after(frame_length);
+  endtask
+
+  // run: strong_feedback
+
+  task automatic run_strong_feedback();
+    apply_program(0);
+    write_register(ADAPT_CTRL, ARM);
+    start_segment(0);
+    wait_g(int'(value_of("VALS", 2)));
+    write_register(ADAPT_CTRL, ADAPT);
+    wait_segment_done();
+    expect_trace_error();
+    check_gram_entries();
   endtask
 
   // run: adapt_aborts
@@ -1663,7 +1678,8 @@ module typhoon_dpd_tb;
     automatic longint limit_ns = 400_000;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "workload" || test_name == "idle_capture" || test_name == "no_feedback"
-        || test_name == "adapt_aborts" || test_name == "solver_errors") limit_ns = 2_000_000;
+        || test_name == "adapt_aborts" || test_name == "solver_errors" || test_name == "strong_feedback")
+      limit_ns = 2_000_000;
     #(limit_ns * 1ns);
     fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
     $finish;
@@ -1689,6 +1705,7 @@ module typhoon_dpd_tb;
       "registers": run_registers();
       "adapt_aborts": run_adapt_aborts();
       "solver_errors": run_solver_errors();
+      "strong_feedback": run_strong_feedback();
       default: fail({"unknown run ", test_name});
     endcase
 
