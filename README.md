@@ -128,4 +128,10 @@ The closure work changed the RTL four times, each without changing its
 function, and each proved equivalent to the module it replaced: the
 carry-save compressor written once as `rtl/carry_save_compressor.sv` in place
 of eight copies (1bbb663 and 5bcd993), and three registers that held a
-constant or were never read, which the `rtl` check reported (b6b8998).
+constant or were never read, which the `rtl` check reported (b6b8998). A
+fifth change (c9e1305) ties the solver multiplier's top product bits, which
+are constant, in place of registers that synthesis removed and that started
+undefined in the RTL. It left 22 registers of the solver lanes unpaired in
+the `rtl` check. A SAT proof (`tests/unit/solver/constant_bits.ys`) shows the
+constants for every state, so the function after the first clock edge is
+unchanged.
