@@ -248,7 +248,11 @@ foreach strip $strips {
     [$out_buffer findITerm Y] connect $out_net
     $out_buffer setLocation $out_x $out_y
     $out_buffer setPlacementStatus PLACED
-    # Setup repair may not unbuffer it
+    # Setup repair may not unbuffer it. global_connect skips a dont_touch
+    # instance, so its supplies are connected here: left to it, the 16
+    # buffers of the second closure run failed the grid check.
+    [$out_buffer findITerm VDD] connect [$block findNet VDD]
+    [$out_buffer findITerm VSS] connect [$block findNet VSS]
     $out_buffer setDoNotTouch 1
   }
 
