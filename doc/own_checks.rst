@@ -492,16 +492,29 @@ A missing file, a line it cannot parse or a failed OpenROAD run is a
 The Liberty check takes the mode's clocks, constants and hold false paths
 from the constraints as the model session wrote them back
 (``model_sdc/MODE_CORNER.written.sdc``). An input held by case analysis, a
-port with no cell on its net, an output driven by a tie cell, and a clock of
-another mode without any arc (``pclk`` and ``clk_orx`` in shift, where the
-test muxes select ``scan_clk``) need no arc, and the ``PASS`` line counts
-each kind.
+port with no cell on its net, an output driven by a tie cell, an output that
+the mode's case analysis holds constant, and a clock of another mode without
+any arc (``pclk`` and ``clk_orx`` in shift, where the test muxes select
+``scan_clk``) need no arc, and the ``PASS`` line counts each kind. The model
+session lists the constant outputs in ``model_sdc/MODE_CORNER.constant_outputs``
+(the 16 ``scan_out`` ports in the functional modes, where ``test_mode`` closes
+their gates). A missing list fails the check.
 
 Hand-off view results
 ~~~~~~~~~~~~~~~~~~~~~
 
-No final routed database of the current RTL existed yet. The views were
-built from a copy of ``6_final.odb`` of the first full pass, and from the
+On the second closure run's ``6_final.odb`` all views were built in 21 min 42 s
+at 2 threads. The first ``check-views`` failed 4 of 9: every ``scan_out``
+output had no arc in the four functional models, because ``test_mode``, held
+at 0, now closes the gate at each chain's end and the ports are constant. With
+the constant outputs listed by the model session, the six models were built
+again and ``check-views`` passed 9 of 9 (417 inputs and 319 outputs with arcs
+and 16 constant outputs in each functional model, 417 and 335 in shift). A
+copy with ``scan_out[0]`` left out of one list failed on that port, and one
+with a list missing failed as unreadable. The pin table
+``doc/pin_order.csv`` was written from that database.
+
+Before that run the views were built from a copy of ``6_final.odb`` of the first full pass, and from the
 placed database ``3_place.odb`` of a later run with
 ``VIEWS_PARASITICS=estimate`` (the flow's placement estimate written as SPEF)
 and ``VIEWS_CLOCK_TREE=0`` (ideal clocks).
@@ -525,8 +538,6 @@ The GDS copy, the extraction and the clock latencies in the models and in
 the resolved reference pins need the routed database. On a placed database
 the models hold ideal clocks and estimated wires, and only the netlists,
 abstract, pin table and the structure of the models mean anything.
-``doc/pin_order.csv`` was written from that ``3_place.odb`` and must be
-written again from ``6_final.odb``.
 
 ``make check-views-bad-inputs`` runs ``scripts/views_bad_inputs.py``, which
 copies the views, breaks one thing in each copy and expects the check to

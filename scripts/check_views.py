@@ -412,10 +412,24 @@ def read_written_sdc(path):
     return clocks, constants, no_hold
 
 
+def read_constant_outputs(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path}: missing")
+    outputs = set()
+    with open(path) as file:
+        for line in file:
+            match = re.fullmatch(r"(\S+) ([01])", line.strip())
+            if not match:
+                raise Unreadable(f"{path}: unparsed {line.strip()[:120]}")
+            outputs.add(match.group(1))
+    return outputs
+
+
 def check_liberty(lib_path, sdc_path, terms, block_clocks, failures):
     library = read_liberty(lib_path)
     pins = model_pins(library, lib_path)
     clocks, constants, no_hold = read_written_sdc(sdc_path)
+    constant_outputs = read_constant_outputs(sdc_path.replace(".written.sdc", ".constant_outputs"))
     label = os.path.basename(lib_path)
     signals = {name: term for name, term in terms.items() if term["sig"] not in ("POWER", "GROUND")}
     for name in sorted(set(signals) - set(pins)):
@@ -457,6 +471,9 @@ def check_liberty(lib_path, sdc_path, terms, block_clocks, failures):
                 continue
             if all(driver.startswith("TIE") for driver in term["drivers"]):
                 counts["tied"] += 1
+                continue
+            if name in constant_outputs and not pin["arcs"]:
+                counts["constant"] += 1
                 continue
             counts["output"] += 1
             if not types & (EDGE_TYPES | COMBINATIONAL_TYPES):

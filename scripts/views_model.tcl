@@ -65,3 +65,15 @@ write_sdc -no_timestamp $views/model_sdc/${mode}_$corner.written.sdc
 # out, and ft_out[0] came out 30 ps slower at the slow corner.
 write_timing_model -library_name typhoon_dpd_${mode}_$corner -cell_name typhoon_dpd \
   $views/typhoon_dpd_${mode}_$corner.lib
+
+# Outputs that the mode's case analysis holds constant have no arc in the
+# model (scan_out behind its test_mode gate), so the read-back check takes
+# them from this list.
+set constant_file [open $views/model_sdc/${mode}_$corner.constant_outputs w]
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  if { $value in {0 1} } {
+    puts $constant_file "[get_full_name $port] $value"
+  }
+}
+close $constant_file
