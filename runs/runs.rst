@@ -5,7 +5,7 @@ The first four runs stopped before routing. For those, slack is setup slack
 of ``clk_wb`` at the slow corner with placement parasitics and ideal clocks,
 and the overflow is that of global placement. The trial to global routing
 gives the flow's own figures after repair at global routing. The first full
-pass and the closure run give the sign-off's figures on the routed and
+pass and the two closure runs give the sign-off's figures on the routed and
 extracted layout, with propagated clocks over all modes and corners, and the
 overflow of global routing. Area is standard-cell area, without the 3,230 um2 of macros and
 without taps.
@@ -86,6 +86,15 @@ without taps.
      - 0
      - 0 router violations, 0 deck markers; ``routing`` check unfinished
      - 20,496
+   * - second closure run
+     - RTL of 8dc8811, flow of 8dc8811 with the ECO of 2c7cdea
+     - GDS and ``signoff run``
+     - +18.9
+     - 0
+     - -1.3 ps (4 endpoints, fast corner, every mode)
+     - 0
+     - 0 router violations, 0 deck markers; ``routing`` check 5 of 5
+     - 20,621
 
 The records of the runs that decided something are:
 
@@ -99,10 +108,14 @@ The records of the runs that decided something are:
 * ``runs/ir_grid.rst``, where the static drop built up and the grid tried
   against it, with the drop map ``runs/ir_map.png``,
 * ``runs/closure_run.rst``, the trial to global routing, the closure run and
-  the trials of the ECO stage.
+  the trials of the ECO stage,
+* ``runs/second_closure_run.rst``, the second closure run, its hold misses
+  behind the FIFO clock gates and the fixes that came after it.
 
-``runs/routed.png`` shows the routed layout of the closure run, drawn from its
-GDS by ``scripts/routed_picture.py``.
+``runs/routed.png`` shows the routed layout of the second closure run, drawn
+from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives
+its worst setup and hold path in each mode, and ``runs/macro_slack.rst`` the
+slack of its SRAM paths.
 
 ``runs/placed.png`` shows the detailed placement of the newest RTL, drawn by
 ``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``. Each cell is

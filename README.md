@@ -19,46 +19,61 @@ east-west bands are the supply straps), M7 purple, M8 and M9 straps hollow.
 The blank areas are the seven SRAM macros, whose GDS the kit leaves empty.
 `runs/placed.png` shows the placement by unit.
 
-The design is **not signed off**. The closure run (`runs/closure_run.rst`)
-took the RTL of commit 1bbb663 through the whole flow to GDS with the fixes
-that the first full pass called for, including a timing ECO on the routed
-database, and `signoff run` ran in the wideband, narrowband and shift
-modes at the slow, typical and fast corners. Its verdict is `SIGNOFF FAIL`. Every check but `routing` had ended when
-this was written: hold (-0.6 ps at one scan path), slew on four ECO-buffered
-nets, buffers at the 16 `scan_out` ports, 22 registers of the `rtl` pairing
-and two `scan_out` bounds that now match no path fail, and the checks that
-now pass failed on their stale pending rows. `signoff/pending` has been
-updated after the run, so each remaining miss stands there with its figure. The design is flat, so there is
-one level, and its timing is flat timing. The figures below name the run that
-made them (see `runs/runs.rst`).
+The design is **not signed off**. The second closure run
+(`runs/second_closure_run.rst`) ran `make signoff` from a clean checkout of
+commit 8dc8811, with the ECO script of 2c7cdea, through the whole flow to
+GDS and then the whole `signoff run` in the wideband, narrowband and shift
+modes at the slow, typical and fast corners. The slew limit, the `scan_out`
+port buffers and the `scan_out` exceptions of the closure run passed. Four
+kinds of miss are open, each in `signoff/pending`. Three of them have fixes
+committed since, which no full run has confirmed yet:
+
+- hold: -1.3 ps at four scan paths into the feedback FIFO at the fast corner,
+  in every mode, behind a clock gate whose delay the flow's sessions, with
+  both corners loaded, read 20 ps short; a session with the fast corner alone
+  agrees with sign-off
+- the grid and IR checks: the 16 new `scan_out` port buffers had their supply
+  pins on no net in the database (fixed in the flow since; with those pins
+  connected, grid passed 7 of 7 and IR 1.48% / 1.55%)
+- the `rtl` register pairing: 22 solver registers (fixed in the RTL since;
+  against this run's netlist the check then passes)
+- the die area goal: the outline was still derived from the utilization and
+  came out at 43,106 um2, over the 43,100 um2 goal (fixed in the flow since)
+
+The run's `record` check also failed, since `runs/signoff.csv` still held
+the first full pass's figures; the file now holds this run's figures from
+`--record`. The layout is
+not of the current commit: the fixes above came after it. The design is flat,
+so there is one level, and its timing is flat timing. The figures below name
+the run that made them (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, closure run |
-| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, closure run |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, closure run |
-| Solve | reported | 16,306 cycles | sign-off bench `workload`, closure run |
-| Cells | estimated at about 50,000; limit 275,000 | 137,277 synthesized, 144,514 standard cells placed after the ECO | closure run |
-| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | closure run floorplan |
-| Setup, all modes and corners, extracted | not negative | +14.2 ps (wideband, slow corner, `ft_out[240]`) | `signoff run`, closure run |
-| Hold, all modes and corners, extracted | not negative | -0.6 ps at 1 endpoint in every mode at the fast corner (a scan path in the feedback FIFO); open | `signoff run`, closure run |
-| Insertion from either PLL pin | at most 350 ps | 319.0 ps from `clk_wb`, 320.2 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, closure run |
-| Core skew | at most 80 ps | 58.3 ps | same |
-| Port registers from their mean | within 30 ps | 25.6 ps | same |
-| SLVT share | at most 35% of cells | 4.91% | `make check-slvt` on `6_final.odb`, closure run |
-| Starting utilization, aspect | 52%, 1.25 | 52.03%, 1.250 | closure run floorplan |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at the mux, no phase shorter than the steady clock's (`make check-clock-phases-sdf`) | `make check-clock-phases`, closure run |
-| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS | `signoff run`, closure run |
-| Power, workload run | reported | 93.8 mW at the IR check's workload power (wideband, typical corner) | `signoff run`, closure run |
-| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check was still running (its first tile's bare check showed 35 M2 spacing markers, which it re-examines at the tile edges) | `signoff run`, closure run |
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, second closure run |
+| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, second closure run |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, second closure run |
+| Solve | reported | 16,306 cycles | sign-off bench `workload`, second closure run |
+| Cells | estimated at about 50,000; limit 275,000 | 137,501 synthesized (129,457 as the `size` check counts them against the limit) | second closure run |
+| Die area | at most 43,100 um2 | 43,106 um2 (186.134 x 231.588 um), open; the outline is now fixed at 43,083 um2 | second closure run floorplan |
+| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `reg_addr[2]` to `cfr1_window[219]`) | `signoff run`, second closure run |
+| Hold, all modes and corners, extracted | not negative | -1.3 ps at 4 endpoints in every mode at the fast corner (scan paths into the feedback FIFO); open | `signoff run`, second closure run |
+| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run`, second closure run |
+| Insertion from either PLL pin | at most 350 ps | 323.2 ps from `clk_wb`, 324.3 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, second closure run |
+| Core skew | at most 80 ps | 65.2 ps | same |
+| Port registers from their mean | within 30 ps | 29.6 ps | same |
+| SLVT share | at most 35% of cells | 4.74% | `make check-slvt` on `6_final.odb`, second closure run |
+| Starting utilization, aspect | 52%, 1.25 | 52.06%, 1.249 | second closure run floorplan |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.515 / 0.483 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, second closure run |
+| Static IR drop | at most 3% per rail | 1.48% VDD, 1.55% VSS with the buffers' supply pins connected; the run itself could not count those buffers | `signoff run --only power,ir` on a copy of the run's database |
+| Power, workload run | reported | 93.9 mW (wideband, typical corner) | `signoff run`, second closure run |
+| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run`, second closure run |
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
-setting nearest it, the frozen RTL synthesizes to about 137,000 cells
+setting nearest it, the RTL synthesizes to about 137,500 cells
 (`runs/synthesis_mapping.rst`), and no logic was cut or added to meet the
-estimate. Three commits after 1bbb663 change the RTL without changing its
-function: they drop registers that synthesis removed anyway and move the last
-copies of the carry-save compressor into one module. The layout was not
-rebuilt for them; `make signoff` on the current commit synthesizes them.
+estimate. The second closure run synthesized the RTL of 8dc8811. One later
+commit (c9e1305) changes the RTL without changing its function after the
+first clock edge, and the layout was not rebuilt for it.
 
 ## Documents
 
@@ -94,13 +109,16 @@ detailed routing, the timing ECO, fill cells, GDS), runs the whole
 scan-shift simulation, the four-state and rate-switch clock simulations on RTL
 and final netlist, the clock report, the SLVT share and the floorplan check
 (`doc/own_checks.rst`). Detailed routing runs at 8 threads (`ROUTE_CORES`) and
-took 75 minutes with a peak of 41.7 GB in the closure run, so the machine
-needs about 48 GB and nothing else large may run beside it. When the ECO
-repairs anything, it routes the block a second time. The whole target takes
-about four and a half hours. Other targets: `make synth`, `make floorplan`,
-`make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`,
-`make cts-trial`, and `make views` for the hand-off views
-(`doc/own_checks.rst`, section Hand-off views). The build goes to `build/`.
+took 72 minutes with a peak of 43.0 GB in the second closure run, so the
+machine needs about 48 GB and nothing else large may run beside it. When the
+ECO repairs anything, it routes the block a second time (58 minutes there).
+From synthesis to the final database the run took 4 hours 8 minutes, and the
+whole `signoff run` about an hour more, with its `routing` check the longest.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make eco`, `make final`, `make cts-trial`,
+`make views` for the hand-off views and `make check-views` to read them back
+(`doc/own_checks.rst`, section Hand-off views), and `make macro-slack` for the
+slack of the SRAM paths. The build goes to `build/`.
 
 Items that are not met stand in `signoff/pending` with their figures.
 
