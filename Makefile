@@ -188,12 +188,19 @@ OWN_CHECKS = \
   "$(MAKE) check-slvt NETLIST=$(RESULTS)/6_final.odb" \
   "$(MAKE) floorplan-check"
 
+# The sign-off runs in the background beside the own checks, which read only
+# the final layout and write their own folders; its report is printed at the end.
+SIGNOFF_LOG = build/signoff_full.log
+
 signoff: $(STAMPS)/final.done
 	@failed=""; \
-	signoff run signoff/typhoon_dpd.toml --out build/signoff_full || failed="$$failed sign-off"; \
+	signoff run signoff/typhoon_dpd.toml --out build/signoff_full > $(SIGNOFF_LOG) 2>&1 < /dev/null & \
+	signoff_pid=$$!; \
 	for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; sh -c "$$step" || failed="$$failed [$$step]"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed sign-off"; \
+	echo "== signoff run (log $(SIGNOFF_LOG))"; cat $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
