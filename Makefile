@@ -58,7 +58,7 @@ CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_pla
   $(call config_section,Clock tree); $(call config_section,Repair)
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)
-ECO_INPUTS = cat flow/eco.tcl flow/eco_route.tcl; $(call config_section,ECO)
+ECO_INPUTS = cat flow/eco.tcl flow/eco_setup_list.tcl flow/eco_hold.tcl flow/eco_route.tcl; $(call config_section,ECO)
 FINISH_INPUTS = cat flow/final_pre.tcl; $(call config_section,Finishing)
 
 $(eval $(call content_hash,synth,SYNTH_INPUTS))
@@ -108,15 +108,19 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 	touch $@
 
-# Timing ECO on the routed database, which becomes 5_route.odb. The repair
-# writes 5_4_eco_repaired.odb only when it changed the design, which is then
-# routed again in a session of its own.
+# Timing ECO on the routed database, which becomes 5_route.odb, in three
+# sessions: setup, slew and hold with both corners (5_4_eco_repaired.odb and
+# the setup list), hold again with the fast corner alone (5_4_eco_hold.odb),
+# then the whole block routed again.
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_repaired.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_hold.odb \
+	  $(RESULTS)/5_4_eco_setup.txt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	if [ -f $(RESULTS)/5_4_eco_repaired.odb ]; then \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; \
-	fi
+	test -s $(RESULTS)/5_4_eco_repaired.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_hold
+	test -s $(RESULTS)/5_4_eco_hold.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc

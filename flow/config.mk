@@ -114,6 +114,15 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # routed again sign-off read one scan path 5.6 ps slower (-0.6 ps).
 export ECO_HOLD_MARGIN = 12
 export ECO_SETUP_MARGIN = 0
+# The hold session with the fast corner alone (flow/eco_hold.tcl) puts
+# BUFx2 cells in front of failing endpoint pins, at most ECO_HOLD_ROUNDS a
+# pin. Each is charged ECO_HOLD_BUFFER_COST ps of slow-corner setup against
+# the list that flow/eco.tcl writes for endpoints under ECO_SETUP_LIST_LIMIT
+# ps, and the endpoint must keep ECO_HOLD_SETUP_FLOOR ps.
+export ECO_SETUP_LIST_LIMIT = 150
+export ECO_HOLD_BUFFER_COST = 25
+export ECO_HOLD_SETUP_FLOOR = 30
+export ECO_HOLD_ROUNDS = 3
 
 # Finishing
 # The kit has no metal-fill rules in the flow, so only filler cells fill the

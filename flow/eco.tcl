@@ -2,9 +2,10 @@
 #
 # Setup, hold and slew are read again with extracted parasitics at the slow
 # and fast corners, with both PLL legs clocked as in the implementation SDC.
-# Whatever fails is repaired and only new and resized cells move. The block is
-# then routed again by flow/eco_route.tcl, in a session of its own, because the
-# router needs about 40 GB beside the timing data of this one.
+# Whatever fails is repaired and only new and resized cells move. Hold is
+# then read and mended again by flow/eco_hold.tcl with the fast corner alone,
+# and the block is routed again by flow/eco_route.tcl, each in a session of
+# its own; the router needs about 40 GB beside the timing data of this one.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The constraints are those written at global routing, with the port
 # budgets already on their reference registers. Reading the project's SDC
@@ -32,6 +33,8 @@ proc report_state { stage } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+source [file join [file dirname [file normalize [info script]]] eco_setup_list.tcl]
+
 # Timing before
 extract_wires $spef
 report_state "before"
@@ -44,11 +47,10 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 utl::info FLW 991 [format "Routed: setup %.1f ps, hold %.1f ps, %d slew violations" \
   $setup_slack $hold_slack $slew_violations]
 
-if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0 } {
-  utl::info FLW 992 "Nothing to repair, the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
-}
+# This session's fast-corner hold is not the sign-off's behind some clock
+# gates (see flow/eco_hold.tcl), so the block always goes on to the hold
+# session with the fast corner alone and is routed again, even when nothing
+# fails here.
 
 # Cells as routed
 set masters {}
@@ -100,6 +102,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
   -group_path_count 500 -endpoint_path_count 1] {
   lappend hold_pins [get_full_name [$path_end pin]]
 }
+# An endpoint comes once for each clock that it is timed on.
+set hold_pins [lsort -unique $hold_pins]
 set patched 0
 foreach name $hold_pins {
   set pin [get_pins -quiet $name]
@@ -160,5 +164,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 993 "Cells added, resized or moved: $changed"
+
+# Slow-corner setup room for the hold session
+write_setup_list $::env(RESULTS_DIR)/5_4_eco_setup.txt $::env(ECO_SETUP_LIST_LIMIT)
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
