@@ -254,6 +254,9 @@ foreach strip $strips {
     [$out_buffer findITerm VDD] connect [$block findNet VDD]
     [$out_buffer findITerm VSS] connect [$block findNet VSS]
     $out_buffer setDoNotTouch 1
+    # Repair after the tree stopped with RSZ-3009 when it tried to buffer
+    # this net in front of the dont_touch buffer, so the net is held too.
+    $gated_net setDoNotTouch 1
   }
 
   puts $chain_file [format "%d %d %s %s %s" $index [llength $ordered] $root \
