@@ -394,11 +394,13 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check left six survivors on the bench of eleven runs. Each
-was traced to the output it changes, and the table gives the outcome. Two of
-them are proved to change no output, with a Yosys ``sat`` proof that also fails
-when the property is made false on purpose. With ``strong_feedback`` added, the
-sign-off run of the bench, coverage and mutant checks reports the fourth-order
-product mutant as caught by that run and the other five as survivors.
+was traced to the output it changes, and the table gives the outcome. Three of
+them are proved to change no output with Yosys ``sat`` proofs. Each proof also
+fails on purpose, with a false property or, for ``recip_sqrt``, with the mutant
+moved to a pair where it does change the output. With ``strong_feedback``
+added, the sign-off run of the bench, coverage and mutant checks reports the
+fourth-order product mutant as caught by that run and the other five as
+survivors.
 
 .. list-table::
    :header-rows: 1
@@ -422,13 +424,25 @@ product mutant as caught by that run and the other five as survivors.
    * - ``recip_sqrt.sv:36``, ``pair_set[10]`` stuck at 0 in ``first_set``
      - the feedback magnitude of samples with I^2 + Q^2 below 4096 (the pair is
        the top one only there)
-     - stays, not proved. An enumeration of every I and Q from -64 to 63,
-       run once against the correlator model in a scratch script that is not
-       part of the repository, found the mutated magnitude at or below 90 and
-       every higher basis order rounding to zero with either magnitude, for
-       both readings of the mutant (``first_set[10]`` forced low, or bit 10
-       dropped from the lower-pair test). That points to an equivalent mutant,
-       but no proof or committed check stands behind it.
+     - equivalent. ``tests/unit/adapt/recip_sqrt_pair.sh`` proves it for three
+       readings of the mutant (``first_set[10]`` forced low, bit 10 dropped
+       from the lower-pair test, and both), and makes each mutated copy from
+       ``rtl/recip_sqrt.sv`` when it runs. For every power of 4096 or more the
+       root unit gives the same outputs with either copy. Below 4096 both
+       magnitudes stay under 256, and a sample with I and Q from -64 to 63 and
+       any level under 256 keeps every basis product below 2^14, so the higher
+       orders round to zero in both copies. The proof takes each register as a
+       wire. That is exact only if both units are pipelines without feedback
+       in which every path from a sample to its basis terms passes the same 22
+       registers, which was read from the RTL and is not checked by a tool.
+       A sequential proof with the registers kept (``sat -seq 23``) passed
+       for the first reading once, in a scratch run that took 10 GB and
+       9 minutes and is not part of the check.
+       The proof covers the correlator's instance, the one that the sign-off
+       mutated, and not those in the CFR and clip stages. ``run.sh`` in the same
+       folder runs it, and the script alone took 33 s with two proofs at a
+       time. With ``MUTANT_PAIR=4`` the mutant moves to pair 4, and the check
+       fails on a power between 2^22 and 2^24.
    * - ``solver.sv:1204``, ``if (start)`` taken as true for ``err_saturate``
      - clears the solver's ``err_saturate`` in every idle cycle
      - equivalent. ``tests/unit/solver/err_saturate_idle.ys`` proves by

@@ -51,4 +51,7 @@ if build correlator_tb "$root/rtl/capture.sv" "$root/rtl/capture_ram.sv" \
   done
 fi
 
+# recip_sqrt mutant of pair 10 against the original
+OUT=$out sh "$here/recip_sqrt_pair.sh" || status=1
+
 exit $status
