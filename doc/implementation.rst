@@ -498,9 +498,9 @@ ECO
 
 ``flow/eco.tcl`` runs on the routed database before the final stage. It
 extracts the wires, reads them at both corners with both PLL legs clocked, and
-repairs when setup is under 0 ps, hold under 12 ps or any slew or capacitance
-is over its limit. The closure run repaired hold to 5 ps, and after the block
-was routed again sign-off read one scan path 5.6 ps slower, hence the 12 ps.
+repairs setup under 0 ps, hold under 12 ps and any slew or capacitance over
+its limit. The closure run repaired hold to 5 ps, and after the block was
+routed again sign-off read one scan path 5.6 ps slower, hence the 12 ps.
 Setup is repaired by sizing and pin swaps only, and hold by buffers. The
 repair reads the extracted wires for every net that it leaves alone, and the
 global route for every net that it adds or changes: with wire-load estimates
@@ -508,14 +508,29 @@ in their place, four nets that the closure run's ECO buffered came out over
 the slew limit once routed. Hold repair can stop short of the margin on a few
 pins (RSZ-0064), and each such pin then gets a buffer of its own in front of
 it, where its setup slack allows. Every cell that keeps its master is locked
-while the new cells are placed. The stage then routes the whole block again,
-because the repair needs a global route for every net that it changes, and
-the router adds none to nets that keep their detailed wires. Patching the old
-wiring in place left broken nets in trials (``runs/closure_run.rst``). The
-route runs in a session of its own (``flow/eco_route.tcl``), since the router
-alone needs about 40 GB. The stage writes ``5_4_eco.odb``, which the final
-stage takes as the routed database, and leaves the database as it was when
-nothing needs repair.
+while the new cells are placed. The session ends by writing the slow-corner
+setup slack of every endpoint under 150 ps (``flow/eco_setup_list.tcl``).
+
+Hold is then read and mended again in a session with the fast corner alone
+(``flow/eco_hold.tcl``, started with ``CORNERS=fast``). On the second closure
+run, sessions with both corners loaded read one clock gate's CLK to GCLK arc
+at 17.5 ps where a session with the fast corner alone and sign-off read
+37.3 ps, so the ECO repaired hold to +12.0 ps in its own view and sign-off
+read -1.3 ps behind that gate (``runs/second_closure_run.rst``). The session
+cannot read slow-corner setup, so it does not run ``repair_timing``: it puts
+a ``BUFx2_ASAP7_75t_R`` in front of each endpoint pin under the margin, which
+delays no other endpoint, and only where the setup list leaves the pin at
+least 30 ps after 25 ps for each buffer. It runs up to three rounds and
+stops on a session with both corners and on an incomplete setup list. The
+stage then routes the whole block again, because the repair needs a global
+route for every net that it changes, and the router adds none to nets that
+keep their detailed wires. Patching the old wiring in place left broken nets
+in trials (``runs/closure_run.rst``). The route runs in a session of its own
+(``flow/eco_route.tcl``), since the router alone needs about 40 GB. The stage
+writes ``5_4_eco.odb``, which the final stage takes as the routed database.
+Since the first session's hold view is not the sign-off's, the block always
+goes through the hold session and the second route, even when the first
+session finds nothing to repair.
 
 Vt plan
 ~~~~~~~

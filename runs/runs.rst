@@ -5,7 +5,7 @@ The first four runs stopped before routing. For those, slack is setup slack
 of ``clk_wb`` at the slow corner with placement parasitics and ideal clocks,
 and the overflow is that of global placement. The trial to global routing
 gives the flow's own figures after repair at global routing. The first full
-pass and the two closure runs give the sign-off's figures on the routed and
+pass and the three closure runs give the sign-off's figures on the routed and
 extracted layout, with propagated clocks over all modes and corners, and the
 overflow of global routing. Area is standard-cell area, without the 3,230 um2 of macros and
 without taps.
@@ -95,6 +95,16 @@ without taps.
      - 0
      - 0 router violations, 0 deck markers; ``routing`` check 5 of 5
      - 20,621
+   * - third closure run
+     - RTL and flow of b1a35a6 (ECO hold session with the fast corner alone,
+       fixed outline, connected port-buffer supplies)
+     - GDS and ``signoff run``: ``SIGNOFF PASS``
+     - +18.9
+     - 0
+     - +2.5 ps (Gram memory write data, fast corner, every mode)
+     - 0
+     - 0 router violations, 0 deck markers; ``routing`` check 5 of 5
+     - 20,649
 
 The records of the runs that decided something are:
 
@@ -111,8 +121,10 @@ The records of the runs that decided something are:
   the trials of the ECO stage,
 * ``runs/second_closure_run.rst``, the second closure run, its hold misses
   behind the FIFO clock gates and the fixes that came after it.
+* ``runs/third_closure_run.rst``, the third closure run, which ended in
+  ``SIGNOFF PASS`` with every own check passing.
 
-``runs/routed.png`` shows the routed layout of the second closure run, drawn
+``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives
 its worst setup and hold path in each mode, and ``runs/macro_slack.rst`` the
 slack of its SRAM paths.

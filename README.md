@@ -19,61 +19,48 @@ east-west bands are the supply straps), M7 purple, M8 and M9 straps hollow.
 The blank areas are the seven SRAM macros, whose GDS the kit leaves empty.
 `runs/placed.png` shows the placement by unit.
 
-The design is **not signed off**. The second closure run
-(`runs/second_closure_run.rst`) ran `make signoff` from a clean checkout of
-commit 8dc8811, with the ECO script of 2c7cdea, through the whole flow to
-GDS and then the whole `signoff run` in the wideband, narrowband and shift
-modes at the slow, typical and fast corners. The slew limit, the `scan_out`
-port buffers and the `scan_out` exceptions of the closure run passed. Four
-kinds of miss are open, each in `signoff/pending`. Three of them have fixes
-committed since, which no full run has confirmed yet:
-
-- hold: -1.3 ps at four scan paths into the feedback FIFO at the fast corner,
-  in every mode, behind a clock gate whose delay the flow's sessions, with
-  both corners loaded, read 20 ps short; a session with the fast corner alone
-  agrees with sign-off
-- the grid and IR checks: the 16 new `scan_out` port buffers had their supply
-  pins on no net in the database (fixed in the flow since; with those pins
-  connected, grid passed 7 of 7 and IR 1.48% / 1.55%)
-- the `rtl` register pairing: 22 solver registers (fixed in the RTL since;
-  against this run's netlist the check then passes)
-- the die area goal: the outline was still derived from the utilization and
-  came out at 43,106 um2, over the 43,100 um2 goal (fixed in the flow since)
-
-The run's `record` check also failed, since `runs/signoff.csv` still held
-the first full pass's figures; the file now holds this run's figures from
-`--record`. The layout is
-not of the current commit: the fixes above came after it. The design is flat,
-so there is one level, and its timing is flat timing. The figures below name
-the run that made them (see `runs/runs.rst`).
+The design is **signed off**: `make signoff` on a clean checkout with an empty
+build folder ended in `SIGNOFF PASS` (28 checks passed, none open) and every
+own check of the project passed. That is the third closure run
+(`runs/third_closure_run.rst`). It started on commit a6df2d2 and was
+restarted twice at a stage boundary on newer commits with the same build
+folder, so every stage of the layout was built from the files of b1a35a6, and
+the sign-off read e01abb0, whose only change after b1a35a6 outside the
+documents and unit tests is `signoff/pending`. The run covers the wideband,
+narrowband and shift modes at the slow, typical and fast corners on one
+routed database. The `lock` check had nothing to compare in the run's own
+folder and was run on its own in the repository. No release has been made
+yet: `signoff run --release` has not been run. The design is flat, so there
+is one level, and its timing is flat timing. The figures below name the run
+that made them (see `runs/runs.rst`). That run's machine was replaced before
+its commits landed; they were made again from the same files, and the hashes
+here are the new ones.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, second closure run |
-| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, second closure run |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, second closure run |
-| Solve | reported | 16,306 cycles | sign-off bench `workload`, second closure run |
-| Cells | estimated at about 50,000; limit 275,000 | 137,501 synthesized (129,457 as the `size` check counts them against the limit) | second closure run |
-| Die area | at most 43,100 um2 | 43,106 um2 (186.134 x 231.588 um), open; the outline is now fixed at 43,083 um2 | second closure run floorplan |
-| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `reg_addr[2]` to `cfr1_window[219]`) | `signoff run`, second closure run |
-| Hold, all modes and corners, extracted | not negative | -1.3 ps at 4 endpoints in every mode at the fast corner (scan paths into the feedback FIFO); open | `signoff run`, second closure run |
-| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run`, second closure run |
-| Insertion from either PLL pin | at most 350 ps | 323.2 ps from `clk_wb`, 324.3 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, second closure run |
-| Core skew | at most 80 ps | 65.2 ps | same |
-| Port registers from their mean | within 30 ps | 29.6 ps | same |
-| SLVT share | at most 35% of cells | 4.74% | `make check-slvt` on `6_final.odb`, second closure run |
-| Starting utilization, aspect | 52%, 1.25 | 52.06%, 1.249 | second closure run floorplan |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.515 / 0.483 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, second closure run |
-| Static IR drop | at most 3% per rail | 1.48% VDD, 1.55% VSS with the buffers' supply pins connected; the run itself could not count those buffers | `signoff run --only power,ir` on a copy of the run's database |
-| Power, workload run | reported | 93.9 mW (wideband, typical corner) | `signoff run`, second closure run |
-| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run`, second closure run |
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, third closure run |
+| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, third closure run |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, third closure run |
+| Solve | reported | 16,306 cycles | sign-off bench `workload`, third closure run |
+| Cells | estimated at about 50,000; limit 275,000 | 137,188 synthesized (129,142 as the `size` check counts them against the limit) | third closure run |
+| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | `signoff run` goals, third closure run |
+| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `u_correlator.u_select.first` to `u_correlator.b_sum[15]`) | `signoff run`, third closure run |
+| Hold, all modes and corners, extracted | not negative | +2.5 ps (every mode, fast corner, `correlator_gram_wdata[84]` to the Gram memory) | `signoff run`, third closure run |
+| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run`, third closure run |
+| Insertion from either PLL pin | at most 350 ps | 327.0 ps from `clk_wb`, 328.1 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, third closure run |
+| Core skew | at most 80 ps | 59.7 ps | same |
+| Port registers from their mean | within 30 ps | 23.7 ps | same |
+| SLVT share | at most 35% of cells | 4.80% | `make check-slvt` on `6_final.odb`, third closure run |
+| Starting utilization, aspect | 52%, 1.25 | 51.98%, 1.249 (core 181.764 x 227.070 um) | third closure run floorplan |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.516 / 0.484 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, third closure run |
+| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS (10.8 mV), worst at gain table 3 | `signoff run`, third closure run |
+| Power, workload run | reported | 94.0 mW (wideband, typical corner; 38.9 mW of it in the macros, 12.6 mW in the clock tree) | `signoff run`, third closure run |
+| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run`, third closure run |
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
-setting nearest it, the RTL synthesizes to about 137,500 cells
+setting nearest it, the RTL synthesizes to about 137,200 cells
 (`runs/synthesis_mapping.rst`), and no logic was cut or added to meet the
-estimate. The second closure run synthesized the RTL of 8dc8811. One later
-commit (c9e1305) changes the RTL without changing its function after the
-first clock edge, and the layout was not rebuilt for it.
+estimate.
 
 ## Documents
 
@@ -109,11 +96,15 @@ detailed routing, the timing ECO, fill cells, GDS), runs the whole
 scan-shift simulation, the four-state and rate-switch clock simulations on RTL
 and final netlist, the clock report, the SLVT share and the floorplan check
 (`doc/own_checks.rst`). Detailed routing runs at 8 threads (`ROUTE_CORES`) and
-took 72 minutes with a peak of 43.0 GB in the second closure run, so the
+took 76 minutes with a peak of 42.9 GB in the third closure run, so the
 machine needs about 48 GB and nothing else large may run beside it. When the
-ECO repairs anything, it routes the block a second time (58 minutes there).
-From synthesis to the final database the run took 4 hours 8 minutes, and the
-whole `signoff run` about an hour more, with its `routing` check the longest.
+ECO routes the block a second time after its repair (76 minutes in the third
+closure run), since its hold session with the fast corner alone always runs.
+From synthesis to the final database the third closure run took 4 hours
+40 minutes of wall time, 13 minutes of it in a clock-tree step that stopped
+and was run again, and the whole `signoff run` 70 minutes more, with its
+`routing` check the longest (65 minutes). `make signoff` runs the own checks
+beside the sign-off, and they ended within its time.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make cts-trial`,
 `make views` for the hand-off views and `make check-views` to read them back
