@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 RUN_TCL = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan global-place place cts grt route eco final check-clock-final cts-trial cts-trial-only ci-flow floorplan-check-global \
-  floorplan-check timing-report ci signoff clean FORCE
+  floorplan-check timing-report ci signoff release clean FORCE
 
 synth: $(STAMPS)/constraints.done
 floorplan: $(STAMPS)/floorplan.done
@@ -194,11 +194,14 @@ OWN_CHECKS = \
 
 # The sign-off runs in the background beside the own checks, which read only
 # the final layout and write their own folders; its report is printed at the end.
+# SIGNOFF_FLAGS passes options to the sign-off: `make release` gives it
+# --release, under which an open item fails.
 SIGNOFF_LOG = build/signoff_full.log
+SIGNOFF_FLAGS ?=
 
 signoff: $(STAMPS)/final.done
 	@failed=""; \
-	signoff run signoff/typhoon_dpd.toml --out build/signoff_full > $(SIGNOFF_LOG) 2>&1 < /dev/null & \
+	signoff run signoff/typhoon_dpd.toml $(SIGNOFF_FLAGS) --out build/signoff_full > $(SIGNOFF_LOG) 2>&1 < /dev/null & \
 	signoff_pid=$$!; \
 	for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; sh -c "$$step" || failed="$$failed [$$step]"; \
@@ -207,6 +210,10 @@ signoff: $(STAMPS)/final.done
 	echo "== signoff run (log $(SIGNOFF_LOG))"; cat $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# The release: the same target with the sign-off's release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Insertion, skew and port spread on the routed database with its parasitics
 check-clock-final: $(STAMPS)/final.done
