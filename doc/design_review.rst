@@ -122,8 +122,11 @@ First review
      - ``cells = 100000`` read as the planned size.
      - not taken
      - It is a ceiling at twice the estimate. The planned size of about 50,000
-       placed cells is reached with ``GENERATORS`` and reported from the placed
-       design.
+       placed cells was to be reached with ``GENERATORS`` and reported from
+       the placed design. It was not reached: at ``GENERATORS = 1`` the
+       design synthesizes to about 137,000 cells, and the setting was later
+       corrected to 275,000, twice that count (``doc/implementation.rst``,
+       Cell count).
      - Placement run records.
    * - DR-15
      - Goals on the command's own skew and latency figures.

@@ -50,8 +50,11 @@ Running the flow
    * - ``make ci``
      - the continuous-integration sequence below
    * - ``make signoff``
-     - the flow to GDS, the whole sign-off run, then the own checks on the
-       final layout (``doc/own_checks.rst``)
+     - the flow to GDS, the whole sign-off run and beside it the own checks
+       on the final layout (``doc/own_checks.rst``)
+   * - ``make release``
+     - ``make signoff`` with the sign-off's release bars (``--release``),
+       under which an open item fails
    * - ``make clean``
      - removes ``build/flow``
 
@@ -101,10 +104,12 @@ command line (the platform overwrites the variable), and the flip-flops map to
 Cell count
 ~~~~~~~~~~
 
-The specification plans about 50,000 cells. Sign-off's setting is 100,000
-cells, and it accepts a synthesized netlist of up to 1.5 times that, so
-150,000 cells, counted without buffers and ties. The count follows the RTL far
-more than the synthesis settings.
+The specification plans about 50,000 cells, which was an estimate. Sign-off's
+setting was 100,000 cells when the table below was made, so the bar was 1.5
+times that, 150,000 cells, counted without buffers and ties. The setting is
+now 275,000 (``signoff/typhoon_dpd.limits.toml``), twice the measured count of
+the frozen RTL, so the bar is 412,500. The count follows the RTL far more than
+the synthesis settings.
 
 .. list-table:: Cells after synthesis
    :header-rows: 1
@@ -134,8 +139,9 @@ One generator per CFR stage saves about 15,000 cells. The rest is in the
 datapaths: on the placed netlist with ``GENERATORS = 1`` the correlator has
 42,280 cells, the predistorter 31,761, the solver 29,625, the clip 15,702 and
 each CFR stage about 15,000, together 90% of the design. The newest netlist
-is 14% under sign-off's bar, but 29% above the setting of 100,000 and 2.6
-times the plan, and only the RTL can bring it closer to the plan.
+was 14% under the bar of that time, but 29% above the setting of 100,000 and
+2.6 times the plan, and only the RTL can bring it closer to the plan. The
+frozen RTL synthesizes to about 137,200 cells (README, cell row).
 
 Floorplan
 ---------
@@ -174,8 +180,9 @@ swaps in the scan flops. It is kept in the database as the property
 The core area is the synthesized area divided by 0.52, and its height is 1.25
 times its width, rounded to whole sites (0.054 um) and rows (0.27 um). The
 die adds the 2.16 um margin on each side. The plan assumed 50,000 cells and
-11,000 flip-flops, which gave a core of 133 um by 167 um. The netlist is 2.7
-times that size (see Cell count below), so the core grows to the size above.
+11,000 flip-flops, which gave a core of 133 um by 167 um. The netlist is 2.6
+times that size in cells (see Cell count above), so the core grows to the size
+above.
 The macro arrangement does not change with the core size.
 
 Data flows from north to south. The macros are placed by query on their master
@@ -551,7 +558,8 @@ Vt plan
 
 ``ASAP7_USE_VT = LVT RVT SLVT`` puts LVT first, so the flip-flops and the
 functional clock gates map to LVT. SLVT must stay at or below 35% of all
-cells. After placement it was 6.5% of the cells.
+cells. After placement in the run before the first full pass it was 6.5% of
+the cells; the README's SLVT row gives the final layout's share.
 
 Checks
 ------
@@ -586,8 +594,11 @@ orientation, its channel, its edge and its keep-out) and failed.
 Results
 -------
 
-The results of the first run to GDS are in ``runs/first_full_pass.rst``. The
-rest of this section is the placed run that came before it.
+The figures of the released layout are in ``README.md`` and
+``runs/release_run.rst``, those of the earlier runs to GDS in the records that
+``runs/runs.rst`` lists. The rest of this section is the placed run that came
+before the first run to GDS, kept as the record of that step; its figures are
+not those of the current layout.
 
 The newest RTL was taken through detailed placement and the clock-tree trial
 with the flow SDC and 8 threads, in 42 minutes. The figures are at the slow

@@ -262,10 +262,11 @@ flip-flops, which have no scan twin, so they stay out of the chains.
      - unused
 
 The kit's scan flop has only a QN output, so every stage inverts, and a chain
-of *n* flops passes its data to ``scan_out`` inverted *n* times. The first
-stitched placement had 18,265 scan flops and 12 asynchronous ones. Fourteen
-chains of 1,213 flops were on the core clock, one of 1,114 on ``clk_orx`` and
-one of 169 on ``pclk``.
+of *n* flops passes its data to ``scan_out`` inverted *n* times. Since the closure run
+the chains hold 18,220 scan flops: fourteen of 1,209 or 1,210 flops on the
+core clock, one of 1,114 on ``clk_orx`` and one of 168 on ``pclk``
+(``doc/implementation.rst``, Scan flip-flops). The longest chain sets the
+shift time.
 
 Sign-off entries
 ----------------

@@ -8,7 +8,7 @@ acted, that no phase of the core clock is shorter than 500 ps, that SLVT
 cells are at most 35% of the standard cells, that every scan chain shifts, that
 the clock tree meets its insertion, skew and port-spread limits, and that the
 floorplan starts at 52% utilization with a 1.25 aspect ratio. ``make signoff``
-runs all of them on the final layout after the sign-off run. A script that cannot run (a missing
+runs all of them on the final layout, beside the sign-off run. A script that cannot run (a missing
 tool, file or netlist, a time-out, or a simulator line it does not recognize)
 ends with a ``FAIL`` line and a non-zero exit, like a failed check.
 

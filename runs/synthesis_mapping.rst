@@ -83,7 +83,8 @@ area and within 1 ps in worst slack. ``GENERATORS = 1`` brings both under the
 bar of 150,000 cells. The newest RTL (solver pipelined, correlator multiplies
 carry-saved) synthesized to 137,346 cells, 129,404 without buffers and ties,
 14% under the bar but 29% above the setting of 100,000 and 2.6 times the
-specification's estimate. Only the RTL can close that gap.
+specification's estimate. Only the RTL can close that gap. (The setting was
+later corrected to 275,000; see ``doc/implementation.rst``, Cell count.)
 
 Not checked
 -----------

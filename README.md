@@ -92,13 +92,13 @@ constraint and supply checks, `signoff run --early` on the placed database, and
 the floorplan check. `make signoff` rebuilds from a clean checkout to GDS
 (synthesis, floorplan, placement, scan stitching, clock tree, global and
 detailed routing, the timing ECO, fill cells, GDS), runs the whole
-`signoff run`, and then the project's own checks on the final layout: the
+`signoff run`, and beside it the project's own checks on the final layout: the
 scan-shift simulation, the four-state and rate-switch clock simulations on RTL
 and final netlist, the clock report, the SLVT share and the floorplan check
 (`doc/own_checks.rst`). Detailed routing runs at 8 threads (`ROUTE_CORES`) and
 took 76 minutes with a peak of 42.9 GB in the third closure run, so the
-machine needs about 48 GB and nothing else large may run beside it. When the
-ECO routes the block a second time after its repair (76 minutes in the third
+machine needs about 48 GB and nothing else large may run beside it. The ECO
+routes the whole block a second time after its repair (76 minutes in the third
 closure run), since its hold session with the fast corner alone always runs.
 From synthesis to the final database the third closure run took 4 hours
 40 minutes of wall time, 13 minutes of it in a clock-tree step that stopped
@@ -133,14 +133,16 @@ The figures are from `make synth` and `make floorplan` on the frozen RTL. The
 layout of the first full pass is of the RTL before that change (137,353 cells,
 186.09 x 231.53 um die).
 
-The closure work changed the RTL four times, each without changing its
-function, and each proved equivalent to the module it replaced: the
-carry-save compressor written once as `rtl/carry_save_compressor.sv` in place
-of eight copies (1bbb663 and 5bcd993), and three registers that held a
+The closure work changed the RTL in three more commits, each without
+changing its function, and each proved equivalent to the module it replaced:
+the carry-save compressor written once as `rtl/carry_save_compressor.sv` in
+place of eight copies (1bbb663 and 5bcd993), and three registers that held a
 constant or were never read, which the `rtl` check reported (b6b8998). A
-fifth change (c9e1305) ties the solver multiplier's top product bits, which
+fourth commit (c9e1305) ties the solver multiplier's top product bits, which
 are constant, in place of registers that synthesis removed and that started
-undefined in the RTL. It left 22 registers of the solver lanes unpaired in
-the `rtl` check. A SAT proof (`tests/unit/solver/constant_bits.ys`) shows the
+undefined in the RTL. Those were the 22 registers of the solver lanes that
+the `rtl` check left unpaired on the second closure run's layout, which was
+of the RTL before it; against the RTL of c9e1305 none was left
+(`runs/second_closure_run.rst`). A SAT proof (`tests/unit/solver/constant_bits.ys`) shows the
 constants for every state, so the function after the first clock edge is
 unchanged.
