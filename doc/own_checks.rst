@@ -311,7 +311,12 @@ files go to ``build/scan_shift`` (``SCAN_SHIFT_DIR``) and the broken copies to
 Scan shift results
 ~~~~~~~~~~~~~~~~~~
 
-No final netlist existed yet, so the check ran on ``4_cts.odb`` written out
+On the final netlist ``6_final.v`` of the third closure run the check passed:
+16 chains, 18,220 flops, no bit wrong or unknown, after 1,368 s of
+simulation (``runs/third_closure_run.rst``). The rest of this section is the
+first run of the check, made before any final netlist existed.
+
+That first run was on ``4_cts.odb`` written out
 by OpenROAD (``read_db`` and ``write_verilog``), with the ``scan_chains.txt``
 of the same run. All 18,265 scan flops are in chains, every ``SE`` comes from
 ``scan_en``, and the lengths and end flops agree with ``scan_chains.txt``. The
@@ -352,16 +357,15 @@ the two port buffers of each chain.
 
 The bench printed ``scan_shift: PASS`` after 2,526 shift cycles. The
 simulation took 1,401 s and the whole check 1,437 s, with 2.2 GB of memory.
-The check still failed, because 21 instances carry the name of their own
+That run still failed, because 21 instances carried the name of their own
 output net (``clock_gate_group_0`` to ``_8``, ``macro_clock_0`` to ``_10`` and
-``core_clock_root``). They come from ``add_buffer`` in
-``flow/clock_tree_post.tcl``, which gives a new buffer and its output net the
-same name.
+``core_clock_root``). They came from ``add_buffer`` in
+``flow/clock_tree_post.tcl``, which gave a new buffer and its output net the
+same name; the script now names the net apart at the source.
 
 The check covers the shift only. Capture with ``scan_en`` low, the reset in
 test mode and the timing of the scan paths are not simulated, and because the
-cells have no delays, the hold buffers are only seen to pass data. The final
-netlist ``6_final.v`` has not been checked yet.
+cells have no delays, the hold buffers are only seen to pass data.
 
 On ``small_chains.v`` the check passes, with 105 bits compared on every chain.
 The broken copies gave these results.
@@ -711,8 +715,14 @@ the registers, which is the figure to set beside the 500 ps.
 Results with delays
 ~~~~~~~~~~~~~~~~~~~
 
-No database of the current RTL and flow had been routed yet, so both checks
-ran on the routed database of the first full pass (``6_final.odb`` with its
+On the third closure run's final layout both checks passed
+(``runs/third_closure_run.rst``): with routed delays, 10,840 phases at the
+slow corner and 10,843 at the fast, none shorter than the steady wideband
+clock's (0.516 and 0.484 ns slow, 0.509 and 0.491 ns fast); the pulse-width
+check in both rate modes at both corners, with the shortest low pulse
+465.7 ps on ``clk_wb`` at the slow corner. The table below is from the first
+runs of the checks, made before a layout of the current RTL and flow was
+routed: both checks ran on the routed database of the first full pass (``6_final.odb`` with its
 ``6_final.spef``) and on ``4_cts.odb`` of the current RTL and flow, which has
 its clock tree and estimated parasitics. The figures below are at the
 output of the OR3 for the delayed run and at the register clock pins for the

@@ -1,0 +1,231 @@
+Typhoon-DPD release 1.0
+=======================
+
+Release 1.0 has not been made yet. The release is ``make release`` (``make
+signoff`` with ``signoff run signoff/typhoon_dpd.toml --release``) on a clean
+checkout of the release commit with an empty build folder, and it must end
+with ``SIGNOFF PASS`` under the release bars, nothing open, and every own
+check passing. The first start of that run, on commit 26f6638, did not reach
+the sign-off (``runs/release_run.rst``): on this machine the flow and the
+sign-off together take about six and a half hours, longer than the session
+that started it. It is to be run again, or resumed at the stage where it
+stopped, since every stage is keyed to the content of its inputs.
+
+These notes give what the release carries, how to build it and its views,
+and every item that the documents list as a miss, a weakness or a check that
+was not run. The figures of the signed-off layout are those of the third
+closure run (``README.md``, ``runs/third_closure_run.rst``), whose files
+equal those of 26f6638 apart from the ``release`` target.
+
+What the release holds
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, one flat level ``typhoon_dpd`` with seven SRAM macros
+     - ``rtl/``, macro models and views in ``macros/``
+   * - reference model and top-level bench
+     - ``model/``, ``tb/``, unit benches and proofs in ``tests/``
+   * - constraints of the wideband, narrowband and shift modes
+     - ``constraints/``
+   * - flow on OpenROAD-flow-scripts for the ASAP7 platform
+     - ``flow/``, ``Makefile``
+   * - own checks and view scripts
+     - ``scripts/``, ``doc/own_checks.rst``
+   * - sign-off configuration, locked limits and the figure record
+     - ``signoff/``, ``runs/signoff.csv``
+   * - documents
+     - ``doc/`` (specification, interface, implementation, integration,
+       testbench, own checks), ``runs/`` (run records)
+
+Building the release and its views
+----------------------------------
+
+Nothing built is committed. From a clean checkout, on a machine with the
+tools that ``README.md`` lists and about 48 GB of memory:
+
+.. code-block:: sh
+
+   make release        # flow to GDS, signoff run --release, own checks
+   make views          # hand-off views from the final routed database
+   make check-views    # reads the views back against that database
+
+``make signoff`` is the same as ``make release`` without the release bars.
+``runs/release_run.rst`` gives the stage times of the first start.
+``make views`` takes
+about 22 minutes at two threads and writes into ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``typhoon_dpd.gds`` (the SRAM macros are empty in it: the kit's macro
+       GDS is empty)
+   * - routed netlist without and with the physical-only cells
+     - ``typhoon_dpd.v``, ``typhoon_dpd_physical.v``
+   * - abstract LEF, pins, one obstruction a layer, supply pins on M9
+     - ``typhoon_dpd.lef``
+   * - timing models, wideband, narrowband and shift at the slow and fast
+       corners, one OpenROAD session each
+     - ``typhoon_dpd_MODE_CORNER.lib``
+   * - parasitics at the slow and fast corners
+     - ``typhoon_dpd_slow.spef``, ``typhoon_dpd_fast.spef`` (the kit has one
+       set of extraction rules, so both hold the same nominal RC)
+   * - mode constraints for chain integration
+     - ``typhoon_dpd_wideband.sdc``, ``typhoon_dpd_narrowband.sdc``,
+       ``typhoon_dpd_shift.sdc``
+   * - pin order
+     - ``pin_order.csv``, committed as ``doc/pin_order.csv`` by
+       ``make pin-order``
+
+``doc/own_checks.rst`` (Hand-off views) says how each view is written and
+what ``make check-views`` compares. ``doc/integration.rst`` says how the
+views serve chain integration.
+
+On the second closure run's final database the views were built in 21 min
+42 s and ``make check-views`` passed 9 of 9; on the third closure run's, the
+build took 22 minutes and ``check-views`` passed 9 of 9 again
+(``doc/own_checks.rst``, Hand-off view results).
+
+Open items, misses and checks not run
+-------------------------------------
+
+``signoff/pending`` holds one row, ``early/typhoon_dpd:exceptions:paths``,
+which counts only in the early run on the global placement that ``make ci``
+makes: the scan chains are not stitched there, so the two ``scan_in`` bounds
+of ``constraints/rate_mode.tcl`` match no path. The whole run judges them on
+the routed layout, where they match. The early run's help says that it does
+not judge whether exceptions match a path while chains are unstitched, but
+the run does judge them and fails the item without the row. The items below are the ones that the documents list as misses,
+weaknesses or checks that were not run, each with its reason and where it
+is described.
+
+Function and bench
+~~~~~~~~~~~~~~~~~~
+
+- The top-level bench does not check: the internal core-clock phases across
+  a switch or reset (left to the clock checks), FIFO overflow (the bench can
+  only stall ``clk_orx``), ``rst_n`` during a capture or a reduction, a rate
+  request while a switch is running, a swap while ``FORCE_BYPASS`` is set,
+  counter saturation at 0xFFFF, the Gram memory after a solve (the solver
+  works on it in place), the core cycles of a register access (hidden behind
+  the ``pclk`` synchronizer) and a request left over from a core reset (the
+  bridge drops it). Six internal details cannot reach a port.
+  ``doc/testbench.rst``, Not covered.
+- Review cases DR-4 and DR-12 to DR-15 have no bench case, since they concern
+  timing, placement and sign-off figures. ``doc/testbench.rst``, Design
+  review cases.
+- The frequency-domain filter bank of the reference paper is not built; the
+  specification leaves it out of scope. ``doc/specification.rst``.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check passes with five survivors
+(``doc/testbench.rst``, Surviving mutants):
+
+- three are proved to change no output (Yosys proofs in ``tests/unit``), and
+  have no test, since no test can tell them apart. The ``recip_sqrt`` proof
+  takes each register as a wire, a premise that was read from the RTL and is
+  not checked by a tool, and it covers the correlator's instance only;
+- ``core_handshake.sv:42`` (``armed`` inverted) stays: it moves the core
+  cycle in which a register write lands, which the specification leaves
+  open and the bench does not pin;
+- ``solver.sv:1078`` (``issued_job``) stays and is not proved: a test needs
+  ``start`` within a few cycles of the end of a solve, which no input can
+  cause, and a proof needs an invariant over the lane pipeline that was not
+  written.
+
+Own checks
+~~~~~~~~~~
+
+- The four-state check runs on the final netlist without delays.
+  ``doc/own_checks.rst``, Four-state power-up.
+- The scan-shift check simulates the shift only, without cell delays:
+  capture, the reset in test mode and the timing of the scan paths are not
+  simulated, and no ATPG or fault coverage figure exists.
+  ``doc/own_checks.rst``, Scan shift results.
+- The rate-switch clock check with routed delays carries delays only on the
+  clock mux, its PLL-pin registers and their input cones; the tree below the
+  OR3, the core and the macros run without delays, since Icarus had not
+  annotated the whole netlist after 15 minutes. The minimum-pulse-width check
+  sees each mode's steady clock only. None of the three clock checks covers a
+  PLL clock's own duty-cycle error. ``doc/own_checks.rst``, Clock phases
+  with delays and pulse width.
+- The bad-input runs of the scan-shift, view and delayed-clock checks were
+  made on earlier databases, not on the release layout.
+  ``doc/own_checks.rst``.
+
+Timing
+~~~~~~
+
+- The specification's 500 ps is read after real cells as: no phase at a
+  switch is shorter than the steady clock's. The steady low pulse at the
+  register pins is 465.7 ps on ``clk_wb`` at the slow corner (third closure
+  run), and static timing judges it
+  against the cells' limits. ``doc/own_checks.rst``, The 500 ps after real
+  cells.
+- Hold is met with a thin margin at the SRAM inputs (+2.5 ps at the Gram
+  memory's write data in the third closure run), against the ECO's 12 ps:
+  the second route and the extraction took up to 9.5 ps of the ECO's view.
+  ``runs/third_closure_run.rst``, Hold.
+- Crosstalk is not analysed: the sign-off does not analyse it.
+  ``doc/implementation.rst``, Routing.
+- The SRAM macros have a typical timing view only and are timed with derates
+  of 0.90 and 1.10; the kit ships one set of extraction rules.
+  ``doc/implementation.rst``, Placement and timing setup.
+- The shift-mode tester budgets are the project's own (0 to 5 ns on every
+  port group), since the specification leaves them open.
+  ``signoff/typhoon_dpd.toml``.
+
+Power
+~~~~~
+
+- No narrowband power has been measured: the one power figure comes from the
+  bench's ``workload`` run in wideband at the typical corner.
+  ``doc/integration.rst``, Supply and power.
+- The static IR drop uses the specification's macro powers (2.0, 1.2 and
+  0.8 mW) in place of a macro power model. ``doc/implementation.rst``, Power
+  grid.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+- In the third closure run the checks ``lock``, ``frozen``, ``antenna``,
+  ``rebuilt``, ``levels`` and ``faults`` had nothing to judge (N/A). The
+  reason was recorded for ``lock`` only: the run's checkout lay outside the
+  project's folder, so there was no locked copy to compare; ``signoff run
+  --only lock`` in the repository passes. The reasons of the other five were
+  not copied before that run's logs were lost.
+- ``runs/signoff.csv`` was not renewed from the signed-off layout. Its
+  ``size``, ``exceptions``, ``slack``, ``power``, ``parasitics`` and
+  ``bench`` figures come from ``--record`` on the second closure run's
+  layout, and its area, die and wire-length figures from the first full
+  pass; the third closure run's ``record`` check found every figure within
+  2% of it.
+- The SRAM macros are empty in the GDS, so the sign-off's DRC and LVS see
+  their outlines and pins only.
+- The flow's own LVS target is not used; the sign-off's ``lvs`` check is the
+  design's LVS.
+- The sign-off's ``sdc`` check notes that the flow SDC
+  (``constraints/typhoon_dpd.sdc``) is not one of the sign-off modes. It is
+  the implementation SDC, which puts both PLL legs and the scan leg in one
+  file with ``scan_en`` and ``test_mode`` free so that repair sees every
+  mode; the sign-off judges the three mode files.
+- The synthesized cell count (README, cell row) is 2.6 times the
+  specification's estimate of 50,000; no logic was cut for it.
+
+Scan
+~~~~
+
+- The reset synchronizers and the clock-mux leg chains are not scanned: their
+  flops have asynchronous pins and the kit's scan flop has none.
+- The chains stay within one clock tree each, so the longest has about 1,210
+  flops where an even spread would give 1,139 (6% fewer shift cycles); an
+  even spread would need lockup latches, which the flow does not place.
+  ``doc/implementation.rst``, Scan flip-flops.
