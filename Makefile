@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 RUN_TCL = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan global-place place cts grt route eco final check-clock-final cts-trial cts-trial-only ci-flow floorplan-check-global \
-  floorplan-check timing-report ci signoff release clean FORCE
+  floorplan-check timing-report ci ci-stitched signoff release clean FORCE
 
 synth: $(STAMPS)/constraints.done
 floorplan: $(STAMPS)/floorplan.done
@@ -174,8 +174,19 @@ ci:
 	yosys -q -p "read_slang --top sum_bit4_check tests/unit/cfr/sum_bit4_check.sv rtl/cfr_multiply.sv \
 	  rtl/carry_save_compressor.sv; script tests/unit/cfr/sum_bit4.ys" > build/sum_bit4.log
 	$(MAKE) ci-flow
-	signoff run signoff/typhoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early
+	$(MAKE) ci-stitched
+	signoff run signoff/typhoon_dpd.toml --early $(RESULTS)/3_6_ci_stitched.odb --out build/signoff_early
 	$(MAKE) floorplan-check-global
+
+# Scan chains stitched on the detailed placement as the clock-tree step
+# stitches them, for the early sign-off, which judges whether the scan_in
+# exceptions match a path only on stitched chains
+$(RESULTS)/3_6_ci_stitched.odb: $(STAMPS)/place.done flow/ci_stitch.tcl flow/scan_stitch.tcl
+	rm -f $@
+	$(call RUN_TCL,flow/ci_stitch.tcl,3_6_ci_stitch)
+	test -s $@
+
+ci-stitched: $(RESULTS)/3_6_ci_stitched.odb
 
 # Full flow to GDS, the whole sign-off, then the project's own checks on the
 # final layout. Every step runs, and the target fails if any of them failed.
