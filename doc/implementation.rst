@@ -75,8 +75,14 @@ takes its clock from ``ABC_CLOCK_PERIOD_IN_PS``.
    into ``build/signoff_ci``,
 #. every unit bench (``tests/unit/*/run.sh`` and ``tests/unit/cfr/run_cfr.py``),
 #. ``make ci-flow``,
-#. ``signoff run signoff/typhoon_dpd.toml --early`` on the global placement,
-   into ``build/signoff_early``,
+#. ``make ci-stitched``: detailed placement, then ``flow/ci_stitch.tcl``
+   stitches the scan chains on ``3_place.odb`` with ``flow/scan_stitch.tcl``,
+   as the clock-tree step does, into ``3_6_ci_stitched.odb``, which no flow
+   stage reads,
+#. ``signoff run signoff/typhoon_dpd.toml --early`` on that stitched
+   placement, into ``build/signoff_early``. On an unstitched placement the
+   two ``scan_in`` bounds of ``constraints/rate_mode.tcl`` match no path and
+   the run fails ``exceptions``,
 #. ``make floorplan-check-global``.
 
 Synthesis

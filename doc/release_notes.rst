@@ -9,7 +9,9 @@ check passing. The first start of that run, on commit 26f6638, did not reach
 the sign-off (``runs/release_run.rst``): on this machine the flow and the
 sign-off together take about six and a half hours, longer than the session
 that started it. It is to be run again, or resumed at the stage where it
-stopped, since every stage is keyed to the content of its inputs.
+stopped, since every stage is keyed to the content of its inputs: the
+commits after 26f6638 change no file that a flow stage reads, only the
+documents, ``make ci`` and ``signoff/pending``.
 
 These notes give what the release carries, how to build it and its views,
 and every item that the documents list as a miss, a weakness or a check that
@@ -95,13 +97,13 @@ build took 22 minutes and ``check-views`` passed 9 of 9 again
 Open items, misses and checks not run
 -------------------------------------
 
-``signoff/pending`` holds one row, ``early/typhoon_dpd:exceptions:paths``,
-which counts only in the early run on the global placement that ``make ci``
-makes: the scan chains are not stitched there, so the two ``scan_in`` bounds
-of ``constraints/rate_mode.tcl`` match no path. The whole run judges them on
-the routed layout, where they match. The early run's help says that it does
-not judge whether exceptions match a path while chains are unstitched, but
-the run does judge them and fails the item without the row. The items below are the ones that the documents list as misses,
+``signoff/pending`` is empty. Its last row, for the early run of
+``make ci``, went when that run moved from the global placement to the
+detailed placement with the scan chains stitched, where the two ``scan_in``
+bounds of ``constraints/rate_mode.tcl`` match a path. (The early run's help
+says that it does not judge whether exceptions match a path while the chains
+are unstitched; on the unstitched global placement it did judge them and
+failed the item.) The items below are the ones that the documents list as misses,
 weaknesses or checks that were not run, each with its reason and where it
 is described.
 

@@ -30,7 +30,11 @@ documents and unit tests is `signoff/pending`. The run covers the wideband,
 narrowband and shift modes at the slow, typical and fast corners on one
 routed database. The `lock` check had nothing to compare in the run's own
 folder and was run on its own in the repository. No release has been made
-yet: `signoff run --release` has not been run. The design is flat, so there
+yet: the first start of `make release`, which adds the sign-off's release
+bars, repeated the third closure run's figures through the ECO's repair but did not
+reach the sign-off within its session (`runs/release_run.rst`), and
+`doc/release_notes.rst` lists what the release is to carry and every open
+item. The design is flat, so there
 is one level, and its timing is flat timing. The figures below name the run
 that made them (see `runs/runs.rst`). That run's machine was replaced before
 its commits landed; they were made again from the same files, and the hashes
@@ -72,6 +76,8 @@ estimate.
 | `doc/testbench.rst` | the top-level testbench and what it does not cover |
 | `doc/implementation.rst` | flow, floorplan, power grid, Vt and clock plan |
 | `doc/integration.rst` | what the chain around the block provides, and the software sequence |
+| `doc/own_checks.rst` | the project's own checks, the hand-off views and their read-back checks |
+| `doc/release_notes.rst` | release 1.0: what it carries, how to build it and its views, open items |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -88,7 +94,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/typhoon_dpd.toml --only lock,design,bench,coverage,mutants`,
 the unit benches under `tests/unit`, the flow through global placement with its
-constraint and supply checks, `signoff run --early` on the placed database, and
+constraint and supply checks, `signoff run --early` on the detailed placement
+with the scan chains stitched as the clock-tree step stitches them, and
 the floorplan check. `make signoff` rebuilds from a clean checkout to GDS
 (synthesis, floorplan, placement, scan stitching, clock tree, global and
 detailed routing, the timing ECO, fill cells, GDS), runs the whole
@@ -104,7 +111,13 @@ From synthesis to the final database the third closure run took 4 hours
 40 minutes of wall time, 13 minutes of it in a clock-tree step that stopped
 and was run again, and the whole `signoff run` 70 minutes more, with its
 `routing` check the longest (65 minutes). `make signoff` runs the own checks
-beside the sign-off, and they ended within its time.
+beside the sign-off, and they ended within its time. On the machine of the
+release run's first start, detailed routing of the same database took
+1 hour 42 minutes (`runs/release_run.rst`), so the whole target takes about
+six and a half hours there. Each stage is keyed to the content of its inputs,
+so a stopped `make signoff` goes on from the stage that it had not finished.
+`make release` is `make signoff` with the sign-off's release bars
+(`--release`), under which an open item fails.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make cts-trial`,
 `make views` for the hand-off views and `make check-views` to read them back
