@@ -135,9 +135,16 @@ The sign-off's mutant check passes with five survivors
   have no test, since no test can tell them apart. The ``recip_sqrt`` proof
   takes each register as a wire, a premise that was read from the RTL and is
   not checked by a tool, and it covers the correlator's instance only;
-- ``core_handshake.sv:42`` (``armed`` inverted) stays: it moves the core
-  cycle in which a register write lands, which the specification leaves
-  open and the bench does not pin;
+- ``core_handshake.sv:42`` (``armed`` inverted) survives the top-level
+  bench: it moves the core cycle in which a register write lands, which the
+  specification leaves open and that bench does not pin. The unit bench
+  ``tests/unit/control/core_handshake_tb.sv`` catches it; the sign-off's
+  mutant check does not run unit benches;
+- listed miss ``leftover_request`` (``tests/unit/control/listed_misses.txt``):
+  ``core_handshake`` alone performs a request left high across its reset,
+  against its header comment, since the synchronizer's reset arms it. The
+  RTL is unchanged; in the block the bridge drops the request while the core
+  is in reset;
 - ``solver.sv:1078`` (``issued_job``) stays and is not proved: a test needs
   ``start`` within a few cycles of the end of a solve, which no input can
   cause, and a proof needs an invariant over the lane pipeline that was not

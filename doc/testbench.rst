@@ -362,7 +362,15 @@ These are not checked by this bench:
   Gram memory read back after a solve, because the solver works on it in place;
 - the number of core cycles that a register access takes, because it is
   hidden behind the ``pclk`` synchronizer at both rates, and a request left
-  over from before a core reset, because the bridge drops it during the flush;
+  over from before a core reset, because the bridge drops it during the flush.
+  The unit bench ``tests/unit/control/core_handshake_tb.sv`` checks both for
+  ``core_handshake`` alone. It finds that the unit alone performs a request
+  left high across its reset, against the claim in the header of
+  ``rtl/core_handshake.sv``: the synchronizer's reset holds ``request_synced``
+  low for two cycles, which sets ``armed``. This is a listed miss
+  (``tests/unit/control/listed_misses.txt``); the RTL is unchanged, and in
+  the block the bridge drops ``core_request`` while it sees the core in
+  reset;
 - scan shift, which has its own simulation;
 - details that can't reach a port, listed below.
 
@@ -388,7 +396,8 @@ These are not checked by this bench:
        taken only in idle
    * - ``armed`` in the core end of the register handshake
      - with it inverted, an access starts at most one core cycle later, and a
-       request left over from a core reset is dropped by the bridge
+       request left over from a core reset is dropped by the bridge. The unit
+       bench ``tests/unit/control/core_handshake_tb.sv`` pins the cycle
 
 Surviving mutants
 -----------------
@@ -449,13 +458,22 @@ survivors.
        induction that the flag differs only in idle and never while ``done``
        is high, and the adaptation controller samples it only with ``done``.
    * - ``core_handshake.sv:42``, ``armed`` inverted
-     - every core register access starts one core cycle later
-     - stays. The acknowledge comes at most five core periods (6.8 ns in
-       narrowband) after the request, or six with the mutant (8.1 ns), so both
-       are taken by the same ``pclk`` edge and ``apb_pready`` does not move.
-       Only the core cycle in which a write lands moves, and the bench does not
-       pin that cycle to the sample stream, because the specification leaves
-       it open.
+     - every reader of ``armed`` sees it inverted, its own hold path too, so
+       it toggles while the request is high, and an access starts up to one
+       core cycle later
+     - survives the top-level bench, caught by the unit bench
+       ``tests/unit/control/core_handshake_tb.sv``. At the top level the
+       acknowledge comes at most five core periods (6.8 ns in narrowband)
+       after the request, or six with the mutant (8.1 ns), so both are taken
+       by the same ``pclk`` edge and ``apb_pready`` does not move. Only the
+       core cycle in which a write lands moves, and the top-level bench does
+       not pin that cycle to the sample stream, because the specification
+       leaves it open. The unit bench checks the cycle of every access and
+       acknowledge against a cycle model of the unit's contract, and
+       ``tests/unit/control/run.sh`` builds the mutated copy with
+       ``mutate_handshake.py`` and requires the bench to fail on it (609
+       errors in its first run). The sign-off's mutant check runs only the
+       top-level bench, so it still counts this mutant as a survivor.
    * - ``solver.sv:1078``, ``state == S_IDLE`` stuck at 0 for ``issued_job``
      - ``start`` no longer clears the job count and ``issued_job``
      - stays, not proved. The solver leaves idle only once the count is zero,
