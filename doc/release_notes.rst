@@ -145,10 +145,11 @@ The sign-off's mutant check passes with five survivors
   against its header comment, since the synchronizer's reset arms it. The
   RTL is unchanged; in the block the bridge drops the request while the core
   is in reset;
-- ``solver.sv:1078`` (``issued_job``) stays and is not proved: a test needs
-  ``start`` within a few cycles of the end of a solve, which no input can
-  cause, and a proof needs an invariant over the lane pipeline that was not
-  written.
+- ``solver.sv:1078`` (``issued_job``) stays and is not proved: a proof needs
+  an invariant over the lane pipeline that was not written. The solver's unit
+  bench checks that invariant in every cycle, over aborts at twelve points and
+  a start in the cycle after ``done``, fails on a copy that breaks it, and
+  passes with this mutant.
 
 Own checks
 ~~~~~~~~~~

@@ -479,8 +479,16 @@ survivors.
      - stays, not proved. The solver leaves idle only once the count is zero,
        and in the block ``start`` follows a capture and a reduction of 58,910
        cycles, long after the last result has left the lanes. A proof needs an
-       invariant over the lane pipeline, and a test would need ``start`` within
-       a few cycles of the end of a solve, which no input can cause.
+       invariant over the lane pipeline, which was not written. The solver's
+       unit bench (``tests/unit/solver/tb_solver.sv``) checks that invariant
+       in every cycle instead: in idle the job count is zero and
+       ``issued_job`` is low. It aborts solves at twelve points from the first
+       cycle to 16 cycles before the end, and starts a solve in the cycle
+       after ``done``, which no input of the block can do. ``run.sh`` runs the
+       bench on two mutated copies (``mutate_solver.py``): with abort no longer
+       clearing the count it fails (1,010 idle cycles with a count of 4 in its
+       first run), and with this survivor it passes. That is simulation over
+       those cases and not a proof that the mutant is equivalent.
 
 Results
 -------

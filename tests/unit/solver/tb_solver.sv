@@ -34,6 +34,7 @@ module tb_solver;
 
   // Gram memory, one-cycle registered read
   logic [127:0] gram [256];
+  logic [127:0] gram_loaded [256];
   always_ff @(posedge clk) begin
     if (gram_ce && gram_we) begin
       gram[gram_addr] <= gram_wdata;
@@ -67,8 +68,24 @@ module tb_solver;
   logic [31:0] expected_q [20];
   logic [31:0] expected_gain [4][128];
   int          count;
+  int          abort_points [] = '{1, 2, 3, 5, 9, 40, 300, 2000, 9000, 15000, 16200, 16290};
 
-  task automatic run_case(input string path, input int abort_at);
+  // Invariant of the job count
+  // The solver leaves idle only once its job count is zero, and start clears
+  // the count only in idle. Both clears (by start and by abort) are needed
+  // only if the count or issued_job can be nonzero in idle; this monitor
+  // checks in every cycle that they are not.
+  int idle_count_errors = 0;
+  always @(posedge clk) begin
+    if (rst_n && !busy && (dut.outstanding != 0 || dut.issued_job)) begin
+      if (idle_count_errors < 5) begin
+        $display("FAIL idle with outstanding %0d, issued_job %b at %0t", dut.outstanding, dut.issued_job, $time);
+      end
+      idle_count_errors++;
+    end
+  end
+
+  task automatic run_case(input string path, input int abort_at, input bit again = 1'b0);
     int mismatches = 0;
     int waited = 0;
     file = $fopen(path, "r");
@@ -80,6 +97,7 @@ module tb_solver;
       count = $fscanf(file, "%h %h", im, re);
       gram[e] = {im, re};
     end
+    gram_loaded = gram;
     for (int n = 0; n < 20; n++) begin
       count = $fscanf(file, "%h %h", expected_q[n], expected_i[n]);
     end
@@ -131,6 +149,32 @@ module tb_solver;
       $display("FAIL %s: no done", name);
       failures++;
       return;
+    end
+    // Start again in the cycle after done, the earliest that idle allows
+    if (again) begin
+      @(negedge clk);
+      if (busy) begin
+        $display("FAIL %s: busy after done", name);
+        failures++;
+        return;
+      end
+      // The solve works on the Gram memory in place; in the block a new
+      // capture rewrites it before every start.
+      gram = gram_loaded;
+      table_writes = 0;
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      waited = 0;
+      while (!done && waited < 100000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!done) begin
+        $display("FAIL %s: no done after the restart", name);
+        failures++;
+        return;
+      end
     end
     if ({err_saturate, err_pivot, err_trace} != 3'(expected_flags)) begin
       $display("FAIL %s: flags %b, expected %b", name, {err_saturate, err_pivot, err_trace}, 3'(expected_flags));
@@ -196,7 +240,25 @@ module tb_solver;
     run_case({directory, "/clip.hex"}, 0);
     cases++;
 
-    if (failures == 0 && cases == 7) begin
+    // aborts from the first cycles of a solve to a few cycles before its end,
+    // each followed by a full solve, then a solve started in the cycle after
+    // done
+    foreach (abort_points[i]) begin
+      name = $sformatf("abort %0d", abort_points[i]);
+      run_case({directory, "/clip.hex"}, abort_points[i]);
+    end
+    name = "after aborts";
+    run_case({directory, "/clip.hex"}, 0);
+    cases++;
+    name = "restart after done";
+    run_case({directory, "/clip.hex"}, 0, 1'b1);
+    cases++;
+
+    if (idle_count_errors != 0) begin
+      $display("FAIL: %0d idle cycles with a job count", idle_count_errors);
+      failures++;
+    end
+    if (failures == 0 && cases == 9) begin
       $display("SOLVER UNIT PASS (%0d cases)", cases);
     end else begin
       $display("SOLVER UNIT FAIL (%0d of %0d cases)", failures, cases);
