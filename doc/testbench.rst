@@ -493,16 +493,14 @@ survivors.
 Results
 -------
 
-Results on the RTL with Verilator 5.046 as the sign-off builds it, one thread
-per run. The runs simulate 818 us together and took 47 s on a loaded machine,
-at about 17 us of simulated time per second. At the 22 us per second that a
-quieter machine reaches, they would take about 37 s. Nearly all of the time
-goes to the design on each core clock edge, so only fewer cycles make a run
-faster. Nine adaptations reduce a
-capture in 58,910 cycles each, and these alone take about 530 us.
-The table predates ``strong_feedback``. In the sign-off run of the bench,
-coverage and mutant checks that first included it, that run simulated 67 us
-in 2.0 s, and the twelve runs took 22.6 s together.
+Results on the RTL with Verilator 5.046, from the sign-off's own build of the
+bench (the CI run of commit c4ae896, whose RTL, bench and case files are those
+of this commit), each run alone on one thread, on a machine that was also
+running an eight-thread routing job. The twelve runs simulate 885 us together
+and took 34.1 s, at about 26 us of simulated time per second. Nearly all of the
+time goes to the design on each core clock edge, so only fewer cycles make a
+run faster. Nine adaptations reduce a capture in 58,910 cycles each, and these
+alone take about 530 us.
 
 .. list-table::
    :header-rows: 1
@@ -513,47 +511,51 @@ in 2.0 s, and the twelve runs took 22.6 s together.
      - Result
    * - ``workload``
      - 117 us
-     - 7.4 s
+     - 4.1 s
      - pass
    * - ``rate_switch``
      - 15 us
-     - 0.9 s
+     - 0.5 s
      - pass, 78 and 80 samples dropped
    * - ``resets``
      - 16 us
-     - 1.0 s
+     - 0.5 s
      - pass
    * - ``peaks``
      - 10 us
-     - 0.9 s
+     - 0.4 s
      - pass
    * - ``capture_errors``
      - 18 us
-     - 1.9 s
+     - 0.7 s
      - pass
    * - ``idle_capture``
      - 72 us
-     - 4.9 s
+     - 2.7 s
      - pass
    * - ``no_feedback``
      - 65 us
-     - 5.6 s
+     - 2.4 s
      - pass
    * - ``dead_pll``
      - 10 us
-     - 0.4 s
+     - 0.3 s
      - pass
    * - ``registers``
      - 32 us
-     - 2.7 s
+     - 1.3 s
      - pass
    * - ``adapt_aborts``
      - 153 us
-     - 10.2 s
+     - 6.1 s
      - pass
    * - ``solver_errors``
      - 310 us
-     - 18.9 s
+     - 12.5 s
+     - pass
+   * - ``strong_feedback``
+     - 67 us
+     - 2.4 s
      - pass
 
 .. list-table::
