@@ -237,3 +237,4 @@ clean:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/rate_switch.mk
+include scripts/mode_activity.mk
