@@ -111,10 +111,43 @@ Supply and power
 
 The static drop limit of this level is 3% of 0.7 V (21 mV) on each rail, which
 is the share of the chip's budget given to the block. The drop of the latest
-layout is the README's "Static IR drop" row. The power of one copy is the
-README's "Power, workload run" row. It comes from the bench's ``workload`` run,
-which is in wideband at the typical corner. No narrowband power has been
-measured. The four copies draw four times that figure.
+layout is the README's "Static IR drop" row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Power of one copy
+     - How it was obtained
+   * - wideband
+     - 94.0 mW, 1.1 mW of it leakage
+     - measured: the sign-off's ``power`` check of the release run on the
+       final netlist with its parasitics, on the bench's ``workload`` run,
+       at the typical corner (README, "Power, workload run"). 8.4 mW of it
+       is the macros' power as the specification states it, added to what
+       their Liberty gives.
+   * - narrowband
+     - about 70 mW (69.6)
+     - estimated, not measured: the leakage, plus the rest of the wideband
+       figure (the macros' stated 8.4 mW with it) times 1.0 / 1.3563
+   * - shift
+     - not measured
+     - set by the tester's scan clock and pattern
+
+The narrowband estimate rests on two points. ``make mode-activity`` runs the
+bench's ``rate_switch`` run on the RTL with a trace and counts the toggles of
+the 18,214 flops whose names lead to an RTL register in the loud part of each
+segment. Its one run so far, with the release run's synthesized netlist
+naming the flops, gave 2,152.4 toggles a core cycle in wideband and 2,150.6 in narrowband,
+so the logic does the same work a cycle at either rate. And in narrowband
+both the core clock and ``clk_orx`` run 1.3563 times slower (``constraints/``),
+while only the 172 flops on ``pclk`` keep their rate. Dynamic power then falls
+by that factor and leakage stays. The estimate leaves out: the adaptation
+phases, which the count did not cover (the ``workload`` run adapts, the
+``rate_switch`` segments only stream); the ``pclk`` domain, scaled with the
+rest; and glitches, which neither figure has. Left unscaled, the macros'
+stated 8.4 mW would give 71.8 mW. The four copies draw four times these
+figures.
 
 Software sequences
 ------------------

@@ -311,9 +311,10 @@ files go to ``build/scan_shift`` (``SCAN_SHIFT_DIR``) and the broken copies to
 Scan shift results
 ~~~~~~~~~~~~~~~~~~
 
-On the final netlist ``6_final.v`` of the third closure run the check passed:
-16 chains, 18,220 flops, no bit wrong or unknown, after 1,368 s of
-simulation (``runs/third_closure_run.rst``). The rest of this section is the
+On the final netlist ``6_final.v`` of the release run the check passed:
+16 chains, 18,220 flops, no bit wrong or unknown over 2,520 shift cycles,
+after 1,860 s of simulation on a loaded machine (``runs/release_run.rst``),
+as it had on the third closure run's (1,368 s). The rest of this section is the
 first run of the check, made before any final netlist existed.
 
 That first run was on ``4_cts.odb`` written out
@@ -715,8 +716,9 @@ the registers, which is the figure to set beside the 500 ps.
 Results with delays
 ~~~~~~~~~~~~~~~~~~~
 
-On the third closure run's final layout both checks passed
-(``runs/third_closure_run.rst``): with routed delays, 10,840 phases at the
+On the release run's final layout both checks passed
+(``runs/release_run.rst``), with the same figures as on the third closure
+run's: with routed delays, 10,840 phases at the
 slow corner and 10,843 at the fast, none shorter than the steady wideband
 clock's (0.516 and 0.484 ns slow, 0.509 and 0.491 ns fast); the pulse-width
 check in both rate modes at both corners, with the shortest low pulse

@@ -1,23 +1,24 @@
 Typhoon-DPD release 1.0
 =======================
 
-Release 1.0 has not been made yet. The release is ``make release`` (``make
-signoff`` with ``signoff run signoff/typhoon_dpd.toml --release``) on a clean
-checkout of the release commit with an empty build folder, and it must end
-with ``SIGNOFF PASS`` under the release bars, nothing open, and every own
-check passing. The first start of that run, on commit 26f6638, did not reach
-the sign-off (``runs/release_run.rst``): on this machine the flow and the
-sign-off together take about six and a half hours, longer than the session
-that started it. It is to be run again, or resumed at the stage where it
-stopped, since every stage is keyed to the content of its inputs: the
-commits after 26f6638 change no file that a flow stage reads, only the
-documents, ``make ci`` and ``signoff/pending``.
+Release 1.0 is commit 91c01ab. ``make release`` (``make signoff`` with
+``signoff run signoff/typhoon_dpd.toml --release``) on a fresh clone with an
+empty build folder ended in ``SIGNOFF PASS`` under the release bars, with
+nothing open, and every own check passed (``runs/release_run.rst``). The run
+took two starts in one build folder, keyed to the content of each stage's
+inputs: the layout was built from the files of 26f6638, and the sign-off and
+own checks read 91c01ab, whose changes after 26f6638 touch no file that a
+flow stage reads. The figures in ``README.md`` are this run's; each that the
+third closure run also gives is equal to it.
+
+The commits after 91c01ab add unit benches (``tests/unit/control``,
+``tests/unit/solver``), the ``make mode-activity`` count behind the
+narrowband power estimate, and documents. They change no file that the flow
+or the sign-off reads.
 
 These notes give what the release carries, how to build it and its views,
 and every item that the documents list as a miss, a weakness or a check that
-was not run. The figures of the signed-off layout are those of the third
-closure run (``README.md``, ``runs/third_closure_run.rst``), whose files
-equal those of 26f6638 apart from the ``release`` target.
+was not run.
 
 What the release holds
 ----------------------
@@ -89,10 +90,11 @@ about 22 minutes at two threads and writes into ``build/flow/views``:
 what ``make check-views`` compares. ``doc/integration.rst`` says how the
 views serve chain integration.
 
-On the second closure run's final database the views were built in 21 min
-42 s and ``make check-views`` passed 9 of 9; on the third closure run's, the
-build took 22 minutes and ``check-views`` passed 9 of 9 again
-(``doc/own_checks.rst``, Hand-off view results).
+On the release run's final database the views were built in 29 minutes
+(beside the sign-off and a CI run) and ``make check-views`` passed 9 of 9;
+its pin table equals the committed ``doc/pin_order.csv``
+(``runs/release_run.rst``, Views). The second and third closure runs' views
+had passed 9 of 9 as well (``doc/own_checks.rst``, Hand-off view results).
 
 Open items, misses and checks not run
 -------------------------------------
@@ -176,12 +178,13 @@ Timing
 
 - The specification's 500 ps is read after real cells as: no phase at a
   switch is shorter than the steady clock's. The steady low pulse at the
-  register pins is 465.7 ps on ``clk_wb`` at the slow corner (third closure
-  run), and static timing judges it
+  register pins is 465.7 ps on ``clk_wb`` at the slow corner (release run),
+  and static timing judges it
   against the cells' limits. ``doc/own_checks.rst``, The 500 ps after real
   cells.
 - Hold is met with a thin margin at the SRAM inputs (+2.5 ps at the Gram
-  memory's write data in the third closure run), against the ECO's 12 ps:
+  memory's write data in the release run, as in the third closure run),
+  against the ECO's 12 ps:
   the second route and the extraction took up to 9.5 ps of the ECO's view.
   ``runs/third_closure_run.rst``, Hold.
 - Crosstalk is not analysed: the sign-off does not analyse it.
@@ -196,9 +199,11 @@ Timing
 Power
 ~~~~~
 
-- No narrowband power has been measured: the one power figure comes from the
-  bench's ``workload`` run in wideband at the typical corner.
-  ``doc/integration.rst``, Supply and power.
+- Narrowband power is estimated, not measured: about 70 mW, from the
+  measured wideband 94.0 mW with its dynamic part scaled by the clock ratio,
+  on a count showing equal register activity a core cycle in both rates.
+  The count covers the streaming path only. ``doc/integration.rst``, Supply
+  and power.
 - The static IR drop uses the specification's macro powers (2.0, 1.2 and
   0.8 mW) in place of a macro power model. ``doc/implementation.rst``, Power
   grid.
@@ -206,18 +211,18 @@ Power
 Layout and sign-off
 ~~~~~~~~~~~~~~~~~~~
 
-- In the third closure run the checks ``lock``, ``frozen``, ``antenna``,
-  ``rebuilt``, ``levels`` and ``faults`` had nothing to judge (N/A). The
-  reason was recorded for ``lock`` only: the run's checkout lay outside the
-  project's folder, so there was no locked copy to compare; ``signoff run
-  --only lock`` in the repository passes. The reasons of the other five were
-  not copied before that run's logs were lost.
-- ``runs/signoff.csv`` was not renewed from the signed-off layout. Its
+- In the release run ``lock``, ``frozen``, ``antenna``, ``rebuilt``,
+  ``levels`` and ``faults`` had nothing to judge (N/A); the sign-off's reason
+  for each is in ``runs/release_run.rst``, Sign-off. For ``lock`` the run's
+  checkout lay outside the project's folder, so there was no locked copy to
+  compare; ``signoff run --only lock`` in the repository compares it.
+- ``runs/signoff.csv`` was not renewed from the release layout. Its
   ``size``, ``exceptions``, ``slack``, ``power``, ``parasitics`` and
   ``bench`` figures come from ``--record`` on the second closure run's
   layout, and its area, die and wire-length figures from the first full
-  pass; the third closure run's ``record`` check found every figure within
-  2% of it.
+  pass; the release run's ``record`` check found all 19 figures within 2% of it. A
+  ``--record`` run beside the release run was started and stopped, to keep
+  the machine from being oversubscribed under the release run's time-outs.
 - The SRAM macros are empty in the GDS, so the sign-off's DRC and LVS see
   their outlines and pins only.
 - The flow's own LVS target is not used; the sign-off's ``lvs`` check is the

@@ -105,17 +105,16 @@ without taps.
      - 0
      - 0 router violations, 0 deck markers; ``routing`` check 5 of 5
      - 20,649
-   * - release run, first start
-     - files of the third closure run, ``make release`` on 26f6638
-     - ECO, stopped at the end of its session; no sign-off
-     - not judged (the ECO's own reading on the routed layout, +35.3, equal
-       to the third closure run's)
-     - not judged
-     - not judged (the ECO's own reading -4.6 ps before repair, equal to the
-       third closure run's)
+   * - release run
+     - files of the third closure run: layout from 26f6638, ``make release``
+       resumed on 91c01ab from the ECO stage
+     - GDS and ``signoff run --release``: ``SIGNOFF PASS``
+     - +18.9
      - 0
-     - 0 router violations in the first route
-     - not read
+     - +2.5 ps (Gram memory write data, fast corner, every mode)
+     - 0
+     - 0 router violations in both routes; ``routing`` check 5 of 5
+     - 20,649
 
 The records of the runs that decided something are:
 
@@ -134,9 +133,9 @@ The records of the runs that decided something are:
   behind the FIFO clock gates and the fixes that came after it.
 * ``runs/third_closure_run.rst``, the third closure run, which ended in
   ``SIGNOFF PASS`` with every own check passing.
-* ``runs/release_run.rst``, the first start of the release run, which
-  repeated the third closure run's figures as far as it went and stopped in
-  the ECO stage.
+* ``runs/release_run.rst``, the release run, which repeated every figure of
+  the third closure run and ended in ``SIGNOFF PASS`` under the release
+  bars.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives

@@ -19,47 +19,52 @@ east-west bands are the supply straps), M7 purple, M8 and M9 straps hollow.
 The blank areas are the seven SRAM macros, whose GDS the kit leaves empty.
 `runs/placed.png` shows the placement by unit.
 
-The design is **signed off**: `make signoff` on a clean checkout with an empty
-build folder ended in `SIGNOFF PASS` (28 checks passed, none open) and every
-own check of the project passed. That is the third closure run
-(`runs/third_closure_run.rst`). It started on commit a6df2d2 and was
-restarted twice at a stage boundary on newer commits with the same build
-folder, so every stage of the layout was built from the files of b1a35a6, and
-the sign-off read e01abb0, whose only change after b1a35a6 outside the
-documents and unit tests is `signoff/pending`. The run covers the wideband,
+Release 1.0 is **signed off**: `make release` (`make signoff` with the
+sign-off's release bars) on a fresh clone with an empty build folder ended in
+`SIGNOFF PASS` under `--release` (28 checks passed, none open; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults) and every
+own check of the project passed. That is the release run
+(`runs/release_run.rst`). It ran in two starts in one build folder, keyed to
+the content of each stage's inputs: its layout was built from the files of
+26f6638 and its sign-off and own checks read 91c01ab, whose changes after
+26f6638 touch no file that a flow stage reads. Every design figure that it shares
+with the third closure run (`runs/third_closure_run.rst`), the first run to
+`SIGNOFF PASS`, came out equal, and the picture above, drawn from the
+release GDS, is byte for byte that run's. The run covers the wideband,
 narrowband and shift modes at the slow, typical and fast corners on one
 routed database. The `lock` check had nothing to compare in the run's own
-folder and was run on its own in the repository. No release has been made
-yet: the first start of `make release`, which adds the sign-off's release
-bars, repeated the third closure run's figures through the ECO's repair but did not
-reach the sign-off within its session (`runs/release_run.rst`), and
-`doc/release_notes.rst` lists what the release is to carry and every open
-item. The design is flat, so there
-is one level, and its timing is flat timing. The figures below name the run
-that made them (see `runs/runs.rst`). That run's machine was replaced before
-its commits landed; they were made again from the same files, and the hashes
-here are the new ones.
+folder and was run on its own in the repository. `doc/release_notes.rst`
+names the release commit, the views and every open item. Open, with their
+reasons there: five survivors of the sign-off's mutant check (three proved
+to change no output, one caught only by a unit bench, one not proved), a
+unit-level listed miss in the register handshake that the bridge covers in
+the block, a hold margin of 2.5 ps at the SRAM inputs, a narrowband power
+that is estimated and not measured, and `runs/signoff.csv`, which was not
+renewed from this layout. The design is
+flat, so there is one level, and its timing is flat timing. The figures
+below name the run that made them (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, third closure run |
-| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, third closure run |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, third closure run |
-| Solve | reported | 16,306 cycles | sign-off bench `workload`, third closure run |
-| Cells | estimated at about 50,000; limit 275,000 | 137,188 synthesized (129,142 as the `size` check counts them against the limit) | third closure run |
-| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | `signoff run` goals, third closure run |
-| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `u_correlator.u_select.first` to `u_correlator.b_sum[15]`) | `signoff run`, third closure run |
-| Hold, all modes and corners, extracted | not negative | +2.5 ps (every mode, fast corner, `correlator_gram_wdata[84]` to the Gram memory) | `signoff run`, third closure run |
-| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run`, third closure run |
-| Insertion from either PLL pin | at most 350 ps | 327.0 ps from `clk_wb`, 328.1 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, third closure run |
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, release run |
+| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, release run |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, release run |
+| Solve | reported | 16,306 cycles | sign-off bench `workload`, release run |
+| Cells | estimated at about 50,000; limit 275,000 | 137,188 synthesized (129,142 as the `size` check counts them against the limit) | release run |
+| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | `signoff run` goals, release run |
+| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `u_correlator.u_select.first` to `u_correlator.b_sum[15]`) | `signoff run --release`, release run |
+| Hold, all modes and corners, extracted | not negative | +2.5 ps (every mode, fast corner, `correlator_gram_wdata[84]` to the Gram memory) | `signoff run --release`, release run |
+| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run --release`, release run |
+| Insertion from either PLL pin | at most 350 ps | 327.0 ps from `clk_wb`, 328.1 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, release run |
 | Core skew | at most 80 ps | 59.7 ps | same |
 | Port registers from their mean | within 30 ps | 23.7 ps | same |
-| SLVT share | at most 35% of cells | 4.80% | `make check-slvt` on `6_final.odb`, third closure run |
-| Starting utilization, aspect | 52%, 1.25 | 51.98%, 1.249 (core 181.764 x 227.070 um) | third closure run floorplan |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.516 / 0.484 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, third closure run |
-| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS (10.8 mV), worst at gain table 3 | `signoff run`, third closure run |
-| Power, workload run | reported | 94.0 mW (wideband, typical corner; 38.9 mW of it in the macros, 12.6 mW in the clock tree) | `signoff run`, third closure run |
-| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run`, third closure run |
+| SLVT share | at most 35% of cells | 4.80% | `make check-slvt` on `6_final.odb`, release run |
+| Starting utilization, aspect | 52%, 1.25 | 51.98%, 1.249 (core 181.764 x 227.070 um) | release run floorplan |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.516 / 0.484 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, release run |
+| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS (10.8 mV), worst at gain table 3 | `signoff run --release`, release run |
+| Power, workload run | reported | 94.0 mW (wideband, typical corner; 38.9 mW of it in the macros, 12.6 mW in the clock tree) | `signoff run --release`, release run |
+| Power, narrowband | reported | about 70 mW, estimated from the wideband figure, not measured (`doc/integration.rst`, Supply and power) | `make mode-activity` count and the release run's power figures |
+| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run --release`, release run |
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
 setting nearest it, the RTL synthesizes to about 137,200 cells
@@ -112,9 +117,9 @@ From synthesis to the final database the third closure run took 4 hours
 and was run again, and the whole `signoff run` 70 minutes more, with its
 `routing` check the longest (65 minutes). `make signoff` runs the own checks
 beside the sign-off, and they ended within its time. On the machine of the
-release run's first start, detailed routing of the same database took
-1 hour 42 minutes (`runs/release_run.rst`), so the whole target takes about
-six and a half hours there. Each stage is keyed to the content of its inputs,
+release run, each route of the same database took about 1 hour 55 minutes,
+the stages about 6 hours 45 minutes and `signoff run --release` 1 hour 53 minutes
+beside a CI run and the views (`runs/release_run.rst`). Each stage is keyed to the content of its inputs,
 so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
