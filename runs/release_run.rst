@@ -133,9 +133,9 @@ The checks with nothing to judge, with the sign-off's reasons:
    * - Check
      - Reason given
    * - ``lock``
-     - there is no ../shared/lock, so nothing was compared (the run's
-       checkout lay outside the project's folder; ``signoff run --only
-       lock`` in the repository compares it)
+     - no locked copy of the limits lay beside the run's checkout, so
+       nothing was compared (the checkout lay outside the project's folder;
+       ``signoff run --only lock`` in the repository compares it)
    * - ``frozen``
      - the configuration freezes nothing
    * - ``antenna``
