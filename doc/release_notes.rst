@@ -133,7 +133,7 @@ Mutants
 The sign-off's mutant check passes with five survivors
 (``doc/testbench.rst``, Surviving mutants):
 
-- three are proved to change no output (Yosys proofs in ``tests/unit``), and
+- four are proved to change no output (Yosys proofs in ``tests/unit``), and
   have no test, since no test can tell them apart. The ``recip_sqrt`` proof
   takes each register as a wire, a premise that was read from the RTL and is
   not checked by a tool, and it covers the correlator's instance only;
@@ -147,11 +147,11 @@ The sign-off's mutant check passes with five survivors
   against its header comment, since the synchronizer's reset arms it. The
   RTL is unchanged; in the block the bridge drops the request while the core
   is in reset;
-- ``solver.sv:1078`` (``issued_job``) stays and is not proved: a proof needs
-  an invariant over the lane pipeline that was not written. The solver's unit
-  bench checks that invariant in every cycle, over aborts at twelve points and
-  a start in the cycle after ``done``, fails on a copy that breaks it, and
-  passes with this mutant.
+- ``solver.sv:1078`` (``issued_job``) is one of the four. Its proof
+  (``tests/unit/solver/issued_job_idle.sh``) cuts the solver's data
+  registers to free values and covers the solver from its own ports. It was
+  added after the release run, which therefore listed the mutant as not
+  proved.
 
 Own checks
 ~~~~~~~~~~

@@ -403,9 +403,10 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check left six survivors on the bench of eleven runs. Each
-was traced to the output it changes, and the table gives the outcome. Three of
+was traced to the output it changes, and the table gives the outcome. Four of
 them are proved to change no output with Yosys ``sat`` proofs. Each proof also
-fails on purpose, with a false property or, for ``recip_sqrt``, with the mutant
+fails on purpose, with a false property, for ``issued_job`` on a copy of the
+solver whose abort keeps the count, and for ``recip_sqrt`` with the mutant
 moved to a pair where it does change the output. With ``strong_feedback``
 added, the sign-off run of the bench, coverage and mutant checks reports the
 fourth-order product mutant as caught by that run and the other five as
@@ -476,19 +477,32 @@ survivors.
        top-level bench, so it still counts this mutant as a survivor.
    * - ``solver.sv:1078``, ``state == S_IDLE`` stuck at 0 for ``issued_job``
      - ``start`` no longer clears the job count and ``issued_job``
-     - stays, not proved. The solver leaves idle only once the count is zero,
-       and in the block ``start`` follows a capture and a reduction of 58,910
-       cycles, long after the last result has left the lanes. A proof needs an
-       invariant over the lane pipeline, which was not written. The solver's
-       unit bench (``tests/unit/solver/tb_solver.sv``) checks that invariant
-       in every cycle instead: in idle the job count is zero and
-       ``issued_job`` is low. It aborts solves at twelve points from the first
-       cycle to 16 cycles before the end, and starts a solve in the cycle
-       after ``done``, which no input of the block can do. ``run.sh`` runs the
-       bench on two mutated copies (``mutate_solver.py``): with abort no longer
-       clearing the count it fails (1,010 idle cycles with a count of 4 in its
-       first run), and with this survivor it passes. That is simulation over
-       those cases and not a proof that the mutant is equivalent.
+     - equivalent. ``tests/unit/solver/issued_job_idle.sh`` proves by
+       induction (Yosys ``sat -tempinduct``, 3 s) that after the first reset
+       a copy of the count that ``start`` never clears always equals the
+       solver's own, so the mutant's state and outputs equal the original's.
+       The checker (``issued_job_idle.sv``) holds the invariants that make
+       the step close. The count equals the jobs in the two bus stages, the
+       six lane stages and ``result_valid``. No lane job runs before and
+       during the direct states, and a direct job outside them is the one
+       read just before an overflow. Each direct destination writes the
+       memory, so its writeback stalls a read. The direct reads therefore
+       come in runs of seven, and the seven stages from read to writeback
+       hold a single run. Without that last invariant the step fails on a
+       read that lands just after an overflowing result, which would reach
+       idle as a counted job. Every register outside the issuer, the count,
+       the direct read path, the common-exponent pipeline and the direct
+       tags is cut to a free value in every cycle (the data, the multiplier,
+       the divider and the group counters among them), which only adds
+       behaviours. The script stops if the three RTL lines that the checker
+       copies have changed, and requires the same proof to fail on the copy
+       in which abort keeps the count (``mutate_solver.py
+       abort_keeps_count``). The proof covers the solver from its own ports.
+       The unit bench (``tests/unit/solver/tb_solver.sv``) also checks the
+       invariant in every cycle, over aborts at twelve points and a start in
+       the cycle after ``done``, and ``run.sh`` runs it on the same two
+       mutated copies. The sign-off's mutant check runs only the top-level
+       bench, so it still counts this mutant as a survivor.
 
 Results
 -------

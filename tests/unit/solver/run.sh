@@ -10,6 +10,7 @@ yosys -q -l "$work/constant_bits.log" -p "read_slang --top solver_multiplier $ro
 yosys -q -l "$work/err_saturate_idle.log" -p "read_slang --top err_saturate_idle_check $here/err_saturate_idle_check.sv \
   $root/rtl/solver.sv $root/rtl/solver_lane.sv $root/rtl/solver_multiplier.sv $root/rtl/carry_save_compressor.sv \
   $root/rtl/divider.sv; script $here/err_saturate_idle.ys" > /dev/null
+SOLVER_WORK=$work sh "$here/issued_job_idle.sh"
 python3 "$here/vectors.py" "$work/vectors"
 verilator --binary -j 2 --timescale 1ns/1ps --top-module tb_solver -Mdir "$work/obj" -o tb_solver \
   "$root/rtl/solver_multiplier.sv" "$root/rtl/carry_save_compressor.sv" "$root/rtl/solver_lane.sv" "$root/rtl/divider.sv" \
