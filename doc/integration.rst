@@ -127,27 +127,35 @@ layout is the README's "Static IR drop" row.
        is the macros' power as the specification states it, added to what
        their Liberty gives.
    * - narrowband
-     - about 70 mW (69.6)
-     - estimated, not measured: the leakage, plus the rest of the wideband
-       figure (the macros' stated 8.4 mW with it) times 1.0 / 1.3563
+     - 66.9 mW, 1.1 mW of it leakage
+     - measured with one item failing: the sign-off's ``power`` check on the
+       release layout, over the narrowband part of the bench's
+       ``rate_switch`` run (``signoff/power_narrowband.toml``,
+       ``runs/mode_power.rst``). The same window in wideband gives 87.4 mW.
    * - shift
      - not measured
      - set by the tester's scan clock and pattern
 
-The narrowband estimate rests on two points. ``make mode-activity`` runs the
-bench's ``rate_switch`` run on the RTL with a trace and counts the toggles of
-the 18,214 flops whose names lead to an RTL register in the loud part of each
-segment. Its one run so far, with the release run's synthesized netlist
-naming the flops, gave 2,152.4 toggles a core cycle in wideband and 2,150.6 in narrowband,
-so the logic does the same work a cycle at either rate. And in narrowband
-both the core clock and ``clk_orx`` run 1.3563 times slower (``constraints/``),
-while only the 172 flops on ``pclk`` keep their rate. Dynamic power then falls
-by that factor and leakage stays. The estimate leaves out: the adaptation
-phases, which the count did not cover (the ``workload`` run adapts, the
-``rate_switch`` segments only stream); the ``pclk`` domain, scaled with the
-rest; and glitches, which neither figure has. Left unscaled, the macros'
-stated 8.4 mW would give 71.8 mW. The four copies draw four times these
-figures.
+The two ``rate_switch`` windows compare the rates on the same work. Each
+covers 2,500 input samples of the loud part of one segment of
+``tests/cases/rate_switch.hex``, while the block only streams (the
+``workload`` run also adapts, which is why its 94.0 mW is higher than the
+87.4 mW of the wideband window). ``make mode-activity`` counted the same
+register toggles a core cycle in both windows (2,152.4 and 2,150.6), so
+narrowband is the same work at 1.3563 times the period. The cells and the
+macros' Liberty power fall from 79.0 to 58.5 mW (0.74, close to
+1.0 / 1.3563), and the macros' stated 8.4 mW is added unchanged at both
+rates. Leakage stays at 1.1 mW.
+
+In the narrowband run the check fails one item. It reads the ``clk_orx``
+period over the whole run, which starts in wideband with ``clk_orx`` at
+2.0 ns, and not over the window. Within the window the annotated activity of
+``clk_orx`` is 7.37e8 transitions a second, which is the narrowband period of
+2.712 ns. Every other item passed (100% of 497,925 pins annotated, and
+``clk_wb``, ``clk_nb`` and ``pclk`` at the mode's periods). The figure is
+therefore a measurement of the right window, taken by a check that did not
+pass. The earlier estimate (about 70 mW, from the workload run scaled by the
+period) is replaced by it. The four copies draw four times these figures.
 
 Software sequences
 ------------------
