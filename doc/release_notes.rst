@@ -11,10 +11,13 @@ own checks read 91c01ab, whose changes after 26f6638 touch no file that a
 flow stage reads. The figures in ``README.md`` are this run's; each that the
 third closure run also gives is equal to it.
 
-The commits after 91c01ab add unit benches (``tests/unit/control``,
-``tests/unit/solver``), the ``make mode-activity`` count behind the
-narrowband power estimate, and documents. They change no file that the flow
-or the sign-off reads.
+The commits after 91c01ab add unit benches and a proof (``tests/unit/control``,
+``tests/unit/solver``), the ``make mode-activity`` count, two configurations
+that run the power check over one window of the ``rate_switch`` run
+(``signoff/power_*.toml``), ``runs/signoff.csv`` renewed from the release
+layout, and documents. They change no file that the flow reads. Of the files
+that ``signoff/typhoon_dpd.toml`` reads, only ``runs/signoff.csv`` changed,
+and it now holds the release layout's figures.
 
 These notes give what the release carries, how to build it and its views,
 and every item that the documents list as a miss, a weakness or a check that
@@ -199,11 +202,12 @@ Timing
 Power
 ~~~~~
 
-- Narrowband power is estimated, not measured: about 70 mW, from the
-  measured wideband 94.0 mW with its dynamic part scaled by the clock ratio,
-  on a count showing equal register activity a core cycle in both rates.
-  The count covers the streaming path only. ``doc/integration.rst``, Supply
-  and power.
+- Narrowband power, 66.9 mW, was measured after the release by the
+  sign-off's ``power`` check on the release layout over the narrowband part
+  of the ``rate_switch`` run (``signoff/power_narrowband.toml``). The check
+  failed one item: it reads the ``clk_orx`` period over the whole run, which
+  starts in wideband, and not over the window, where the annotated activity
+  has ``clk_orx`` at the narrowband period. ``runs/mode_power.rst``.
 - The static IR drop uses the specification's macro powers (2.0, 1.2 and
   0.8 mW) in place of a macro power model. ``doc/implementation.rst``, Power
   grid.
@@ -216,13 +220,11 @@ Layout and sign-off
   for each is in ``runs/release_run.rst``, Sign-off. For ``lock`` the run's
   checkout lay outside the project's folder, so there was no locked copy to
   compare; ``signoff run --only lock`` in the repository compares it.
-- ``runs/signoff.csv`` was not renewed from the release layout. Its
-  ``size``, ``exceptions``, ``slack``, ``power``, ``parasitics`` and
-  ``bench`` figures come from ``--record`` on the second closure run's
-  layout, and its area, die and wire-length figures from the first full
-  pass; the release run's ``record`` check found all 19 figures within 2% of it. A
-  ``--record`` run beside the release run was started and stopped, to keep
-  the machine from being oversubscribed under the release run's time-outs.
+- ``runs/signoff.csv`` was renewed from the release layout after the
+  release, by a ``--record`` run on its build folder that ended in
+  ``SIGNOFF PASS`` (``runs/release_run.rst``, Record). The release run's own
+  ``record`` check compared against the older file and found all 19 figures
+  within 2% of it.
 - The SRAM macros are empty in the GDS, so the sign-off's DRC and LVS see
   their outlines and pins only.
 - The flow's own LVS target is not used; the sign-off's ``lvs`` check is the

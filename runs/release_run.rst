@@ -201,3 +201,49 @@ columns, the pin table's 761 signal pins, and the six timing models' arcs.
 ``build/flow/views/pin_order.csv`` equals the committed
 ``doc/pin_order.csv``, and ``make macro-slack`` gave the table of
 ``runs/macro_slack.rst`` again, figure for figure.
+
+Record
+------
+
+``runs/signoff.csv`` was renewed from this layout after the release, by
+``signoff run signoff/typhoon_dpd.toml --record`` on the release run's build
+folder from a clone of 28d28b0 (which adds a solver proof and documents to
+91c01ab). The run took 1 hour 46 minutes, for parts of it beside a CI run, the two
+power checks of ``runs/mode_power.rst`` and an RTL simulation, and ended in ``SIGNOFF PASS``: 27 checks passed, ``record``
+wrote 17 figures, and ``lock``, ``frozen``, ``antenna``, ``rebuilt``,
+``levels`` and ``faults`` had nothing to judge, for the reasons above. Every
+figure it wrote equals the release run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (second closure run and first full pass)
+     - Now (release layout)
+   * - ``synth_cells``
+     - 137,501
+     - 137,188
+   * - ``cell_area_um2``
+     - 20,469.1
+     - 20,648.9
+   * - ``die_area_um2``
+     - 43,085.4
+     - 43,083.1
+   * - ``wire_length_um``
+     - 664,888
+     - 675,716
+   * - ``setup_slack_ns``
+     - 0.018895
+     - 0.018907
+   * - ``hold_slack_ns``
+     - -0.001347
+     - 0.002456
+   * - ``power_mw``
+     - 93.9035
+     - 94.0276
+   * - ``timed_endpoints``
+     - 112,434
+     - 112,132
+
+The bench figures, the core area, the period and the exception figures are
+unchanged.

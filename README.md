@@ -35,36 +35,38 @@ narrowband and shift modes at the slow, typical and fast corners on one
 routed database. The `lock` check had nothing to compare in the run's own
 folder and was run on its own in the repository. `doc/release_notes.rst`
 names the release commit, the views and every open item. Open, with their
-reasons there: five survivors of the sign-off's mutant check (three proved
-to change no output, one caught only by a unit bench, one not proved), a
+reasons there: five survivors of the sign-off's mutant check (four proved
+to change no output, one caught only by a unit bench), a
 unit-level listed miss in the register handshake that the bridge covers in
-the block, a hold margin of 2.5 ps at the SRAM inputs, a narrowband power
-that is estimated and not measured, and `runs/signoff.csv`, which was not
-renewed from this layout. The design is
+the block, a hold margin of 2.5 ps at the SRAM inputs, and a narrowband power
+measured by a power check that failed its `clk_orx` period item.
+`runs/signoff.csv` was renewed from the release layout by a `--record` run,
+which also ended in `SIGNOFF PASS` (`runs/release_run.rst`, Record). The design is
 flat, so there is one level, and its timing is flat timing. The figures
-below name the run that made them (see `runs/runs.rst`).
+below name the run that made them (see `runs/runs.rst`) and the commit that
+the run read. The release run's layout was built from the files of 26f6638.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, release run |
-| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, release run |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, release run |
-| Solve | reported | 16,306 cycles | sign-off bench `workload`, release run |
-| Cells | estimated at about 50,000; limit 275,000 | 137,188 synthesized (129,142 as the `size` check counts them against the limit) | release run |
-| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | `signoff run` goals, release run |
-| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `u_correlator.u_select.first` to `u_correlator.b_sum[15]`) | `signoff run --release`, release run |
-| Hold, all modes and corners, extracted | not negative | +2.5 ps (every mode, fast corner, `correlator_gram_wdata[84]` to the Gram memory) | `signoff run --release`, release run |
-| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run --release`, release run |
-| Insertion from either PLL pin | at most 350 ps | 327.0 ps from `clk_wb`, 328.1 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, release run |
-| Core skew | at most 80 ps | 59.7 ps | same |
-| Port registers from their mean | within 30 ps | 23.7 ps | same |
-| SLVT share | at most 35% of cells | 4.80% | `make check-slvt` on `6_final.odb`, release run |
-| Starting utilization, aspect | 52%, 1.25 | 51.98%, 1.249 (core 181.764 x 227.070 um) | release run floorplan |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.516 / 0.484 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, release run |
-| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS (10.8 mV), worst at gain table 3 | `signoff run --release`, release run |
-| Power, workload run | reported | 94.0 mW (wideband, typical corner; 38.9 mW of it in the macros, 12.6 mW in the clock tree) | `signoff run --release`, release run |
-| Power, narrowband | reported | about 70 mW, estimated from the wideband figure, not measured (`doc/integration.rst`, Supply and power) | `make mode-activity` count and the release run's power figures |
-| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run --release`, release run |
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, release run, 91c01ab |
+| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, release run, 91c01ab |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, release run, 91c01ab |
+| Solve | reported | 16,306 cycles | sign-off bench `workload`, release run, 91c01ab |
+| Cells | estimated at about 50,000; limit 275,000 | 137,188 synthesized (129,142 as the `size` check counts them against the limit) | release run, 91c01ab |
+| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | `signoff run` goals, release run, 91c01ab |
+| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `u_correlator.u_select.first` to `u_correlator.b_sum[15]`) | `signoff run --release`, release run, 91c01ab |
+| Hold, all modes and corners, extracted | not negative | +2.5 ps (every mode, fast corner, `correlator_gram_wdata[84]` to the Gram memory) | `signoff run --release`, release run, 91c01ab |
+| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run --release`, release run, 91c01ab |
+| Insertion from either PLL pin | at most 350 ps | 327.0 ps from `clk_wb`, 328.1 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, release run, 91c01ab |
+| Core skew | at most 80 ps | 59.7 ps | same, 91c01ab |
+| Port registers from their mean | within 30 ps | 23.7 ps | same, 91c01ab |
+| SLVT share | at most 35% of cells | 4.80% | `make check-slvt` on `6_final.odb`, release run, 91c01ab |
+| Starting utilization, aspect | 52%, 1.25 | 51.98%, 1.249 (core 181.764 x 227.070 um) | floorplan of the release run, 91c01ab |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.516 / 0.484 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, release run, 91c01ab |
+| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS (10.8 mV), worst at gain table 3 | `signoff run --release`, release run, 91c01ab |
+| Power, workload run | reported | 94.0 mW (wideband, typical corner; 38.9 mW of it in the macros, 12.6 mW in the clock tree) | `signoff run --release`, release run, 91c01ab |
+| Power, narrowband | reported | 66.9 mW over 2,500 samples of the `rate_switch` run's narrowband segment, against 87.4 mW for the same work in wideband; the check failed one item, the `clk_orx` period, which it reads over the whole run and not the window (`runs/mode_power.rst`) | `signoff run signoff/power_narrowband.toml --only power` on the release layout, d430e73 |
+| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run --release`, release run, 91c01ab |
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
 setting nearest it, the RTL synthesizes to about 137,200 cells
