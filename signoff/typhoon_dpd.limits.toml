@@ -115,3 +115,9 @@ max = 70000
 [[goal]]
 figure = "die_area_um2"
 max = 43100
+
+# Power recovery after release 1.0: the workload run at most 84.5 mW, 10%
+# under the 94.03 mW of release 1.0, at the same function, modes and outline.
+[[goal]]
+figure = "power_mw"
+max = 84.5
