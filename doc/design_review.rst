@@ -206,3 +206,68 @@ Second review
        ``ERR_NO_FRAME``.
      - ``capture_errors`` (``ADAPT`` with the markers stopped) and
        ``tests/unit/control``.
+
+Clock gating review
+-------------------
+
+The clock gating of the adaptation units and the memories (section Clock
+gating of idle units in the clocks and resets specification) changes the
+clock architecture, so it was reviewed the same way before its RTL went in,
+by reading the specification, the planned change and the RTL it touches, and
+by short simulations. The cases below failed. The review also worked through
+the first cycle of each phase, the swap, aborts, each reset alone
+mid-adaptation, a reset while the core clock is stopped, a rate switch during
+adaptation, scan and shift, read-back while the units are stopped and the
+memory gates against the macro models, and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - Synthesis puts its own clock gates on the solver's and correlator's
+       registers, and these now hang below the unit gate. The flow moves
+       every gate up the tree by arrivals taken before any gate moves, so
+       all of a unit's gates land on the unit gate's output and load one
+       ``ICGx1`` with well over 130 fF. Its delay and slew put the unit's
+       registers hundreds of picoseconds late, far past the 350 ps insertion
+       and 80 ps skew limits.
+     - serious
+     - The clock-tree step places the unit gates first, sized up to
+       ``ICGx5``, times the tree again and then places the gates below them.
+       Where more than eight gates choose a net that a gate drives, they go
+       in groups behind a ``BUFx16f`` on that net, and the step stops if any
+       gate still drives more than eight gates.
+     - Clock-tree trial with ``scripts/clock_report.tcl``
+       (``runs/power_recovery.rst``).
+   * - G-2
+     - The memory access gates replace the ``BUFx16f`` in front of each
+       macro clock pin with a slower clock gate, so the seven macro clocks
+       come 18 to 36 ps later. That takes the Gram's 2.5 ps hold margin at
+       the fast corner, part of the 22 ps of insertion headroom and part of
+       the Gram enable's setup.
+     - moderate
+     - The gates are sized up to ``ICGx4`` and placed at the pin. The hold
+       repair and the ECO mend the hold, and the insertion and macro slack
+       are judged on the trial and on the routed layout.
+     - Clock-tree trial, ``make macro-slack`` and ``scripts/clock_report.tcl``
+       on the final layout.
+   * - G-3
+     - A hold of 32 cycles was taken to cover the correlator's 30-stage
+       pipeline. The solver's divider runs 64 edges, and an abort or an error
+       finish can leave it running when the gate closes (seen in simulation
+       with ``running`` high and 16 edges to go). No port shows it, since the
+       next start restarts the divider, but the unit does not stop in the
+       state that a free clock reaches. The capture alone needs the hold at
+       all, for two edges: ``capture_stop`` and the clearing of ``failed``.
+     - minor
+     - The hold is 80 cycles, which covers a division started by the edge
+       that takes the abort. The specification gives the reason for the
+       hold of each unit.
+     - ``tests/unit/gating`` (gated against free-running block, and the
+       hold shortened in a mutated copy).

@@ -209,6 +209,76 @@ sample at edge 130. Because ``core_rst_n`` is used synchronously, a reset that
 arrives while ``core_clk`` is stopped takes effect at the first edge after the
 clock returns.
 
+Clock gating of idle units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The adaptation engine works for a small part of the time. In the sign-off's
+workload of 113,000 cycles the correlator runs for 58,910 cycles and the
+solver for 16,306, and in ordinary streaming neither runs. We therefore stop
+their clocks while they have no work. Each gate is a ``clock_gate`` at the
+root of its unit's subtree, and ``test_mode`` opens every one of them, so scan
+shift and capture see a free-running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Open while
+   * - ``u_capture_clock``
+     - ``capture`` logic (address counters, input registers, outcome)
+     - ``ADAPT_STATE`` is ``CAPTURE``, or up to 80 cycles after
+   * - ``u_correlator_clock``
+     - ``correlator``
+     - ``ADAPT_STATE`` is ``REDUCE`` or the correlator is busy, or up to 80
+       cycles after
+   * - ``u_solver_clock``
+     - ``solver``
+     - ``ADAPT_STATE`` is ``SOLVE`` or the solver is busy, or up to 80 cycles
+       after, or a read-back is pending
+   * - ``u_write_clock`` in each ``gain_table_ram``
+     - the table's write port (``wclk``)
+     - its write enable is high
+   * - ``u_macro_clock`` in ``capture_ram`` and ``gram_ram``
+     - the memory
+     - its chip enable is high
+
+The three unit gates are also open while ``core_rst_n`` is low, so each unit
+sees the whole 128-cycle reset and flush, as before. ``adapt_control`` gives
+their enables. Each is the OR of decodes of registers: the state compare, the
+unit's busy flag, ``core_rst_n`` low and a hold counter that is loaded with 80
+while the unit is active or in reset and counts down otherwise. The state
+compare must stay combinational. A unit's start pulse is issued at the edge
+that enters its state, so the compare opens the gate in the cycle that carries
+the pulse, where a registered compare would come one edge late.
+
+The hold covers whatever runs on after a unit's state is left. The capture has
+no busy flag and needs two edges after it, one for ``capture_stop`` and one to
+clear ``failed``, or the next capture would be failed at once. The correlator
+and the solver take their stop, abort and done edges while their busy flag or
+the state compare is still high. Only the solver's divider runs longer: an
+abort or an error finish can leave a division of 64 edges running, which a
+free clock would finish while the solver is idle. Eighty cycles let it finish,
+so every unit stops in the state that a free-running unit reaches after the
+same idle time, apart from data registers that follow their inputs.
+
+The memory gates need no hold time and follow their enables in reset too, when
+no memory is accessed. A memory does nothing on an edge at which its enable is
+low, so gating its clock with the same enable changes no stored word and no
+read data. The gain tables are read on every cycle, and their read clock
+(``rclk``) is never gated. The capture memories take the core clock through
+their own gates and not the capture's, because the correlator and the
+read-back read them while the capture logic is stopped.
+
+The capture and Gram memories are read back through ``READBACK_INDEX`` only
+while ``BUSY`` is clear. Such a read drives the memory's chip enable, which
+opens its gate for that access. The solver's coefficient read register is on
+the solver's clock, so a pending read-back opens the solver's gate for its
+four cycles. Every other register that software reads (``REDUCE_CYCLES``,
+``SOLVE_CYCLES`` and the status) either lives outside the gated units or is
+a register that holds its value while its clock is stopped, so a read gives
+the same value with the gates as without them.
+
 APB bridge
 ~~~~~~~~~~
 
