@@ -13,6 +13,7 @@
     "rtl/cfr_stage.sv",
     "rtl/clip_stage.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_hold.sv",
     "rtl/clock_mux.sv",
     "rtl/core_handshake.sv",
     "rtl/core_registers.sv",

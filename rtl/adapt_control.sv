@@ -3,7 +3,8 @@
 // A CAPTURE or ADAPT write arms a wait for the next frame marker at the DAC
 // register, which starts the capture. With ADAPT the correlator and then the
 // solver follow, and the solver's outcome sets SOLVED or an error flag. The
-// state also decides which unit owns the capture and Gram memories.
+// state also decides which unit owns the capture and Gram memories, and
+// which units' clocks run.
 module adapt_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,6 +36,14 @@ module adapt_control (
   input  logic        solver_err_trace,
   input  logic        solver_err_pivot,
   input  logic        solver_err_saturate,
+  input  logic        correlator_busy,
+  input  logic        solver_busy,
+  input  logic        readback_pending,
+
+  // clock gate enables
+  output logic        capture_clock_on,
+  output logic        correlator_clock_on,
+  output logic        solver_clock_on,
 
   output logic        busy,
   output logic [2:0]  state,
@@ -200,6 +209,34 @@ module adapt_control (
       orx_realign <= fifo_fault || (orx_realign && !status_clear[6]);
     end
   end
+
+  // Unit clocks
+  // The solver's coefficient read register is on its clock, so a pending
+  // read-back also runs it.
+  logic solver_clock_hold;
+
+  clock_hold u_capture_hold (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (state == CAPTURE),
+    .enable (capture_clock_on)
+  );
+
+  clock_hold u_correlator_hold (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (state == REDUCE || correlator_busy),
+    .enable (correlator_clock_on)
+  );
+
+  clock_hold u_solver_hold (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (state == SOLVE || solver_busy),
+    .enable (solver_clock_hold)
+  );
+
+  assign solver_clock_on = solver_clock_hold || readback_pending;
 
   // ADAPT_STATUS bits 14:0
   assign status = {orx_realign, err_busy, err_no_frame, err_aborted,

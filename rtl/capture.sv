@@ -1,9 +1,13 @@
 // Transmit and feedback capture into two 256-word memories.
 // The transmit side stores the DAC words from the start cycle on, the feedback
 // side the FIFO output from offset cycles later. Inputs are registered first,
-// so every memory write lands one cycle after its sample.
+// so every memory write lands one cycle after its sample. The logic runs on
+// the capture's gated clock and the memories on the core clock, since the
+// correlator and the read-back read them while the capture is stopped.
 module capture (
   input  logic        clk,
+  input  logic        ram_clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic [13:0] tx_i,
   input  logic [13:0] tx_q,
@@ -120,21 +124,23 @@ module capture (
 
   // memories
   capture_ram u_tx_ram (
-    .clk   (clk),
-    .ce    (tx_write || tx_rd_en),
-    .we    (tx_write),
-    .addr  (tx_write ? tx_address : tx_rd_addr),
-    .wdata (tx_word),
-    .rdata (tx_rd_data)
+    .clk       (ram_clk),
+    .test_mode (test_mode),
+    .ce        (tx_write || tx_rd_en),
+    .we        (tx_write),
+    .addr      (tx_write ? tx_address : tx_rd_addr),
+    .wdata     (tx_word),
+    .rdata     (tx_rd_data)
   );
 
   capture_ram u_fb_ram (
-    .clk   (clk),
-    .ce    (fb_write || fb_rd_en),
-    .we    (fb_write),
-    .addr  (fb_write ? fb_address : fb_rd_addr),
-    .wdata (fb_word),
-    .rdata (fb_rd_data)
+    .clk       (ram_clk),
+    .test_mode (test_mode),
+    .ce        (fb_write || fb_rd_en),
+    .we        (fb_write),
+    .addr      (fb_write ? fb_address : fb_rd_addr),
+    .wdata     (fb_word),
+    .rdata     (fb_rd_data)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 // and saturated to the 14-bit DAC word.
 module dpd (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   input  logic [6:0]         in_level,
@@ -57,43 +58,47 @@ module dpd (
   logic [63:0] table_word [0:3];
 
   gain_table_ram u_gain_table_0 (
-    .clk   (clk),
-    .ren   (1'b1),
-    .raddr ({bank, level[0][6:1]}),
-    .rdata (table_word[0]),
-    .wen   (table_wen[0]),
-    .waddr (table_waddr),
-    .wdata (table_wdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ren       (1'b1),
+    .raddr     ({bank, level[0][6:1]}),
+    .rdata     (table_word[0]),
+    .wen       (table_wen[0]),
+    .waddr     (table_waddr),
+    .wdata     (table_wdata)
   );
 
   gain_table_ram u_gain_table_1 (
-    .clk   (clk),
-    .ren   (1'b1),
-    .raddr ({bank, level[1][6:1]}),
-    .rdata (table_word[1]),
-    .wen   (table_wen[1]),
-    .waddr (table_waddr),
-    .wdata (table_wdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ren       (1'b1),
+    .raddr     ({bank, level[1][6:1]}),
+    .rdata     (table_word[1]),
+    .wen       (table_wen[1]),
+    .waddr     (table_waddr),
+    .wdata     (table_wdata)
   );
 
   gain_table_ram u_gain_table_2 (
-    .clk   (clk),
-    .ren   (1'b1),
-    .raddr ({bank, level[2][6:1]}),
-    .rdata (table_word[2]),
-    .wen   (table_wen[2]),
-    .waddr (table_waddr),
-    .wdata (table_wdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ren       (1'b1),
+    .raddr     ({bank, level[2][6:1]}),
+    .rdata     (table_word[2]),
+    .wen       (table_wen[2]),
+    .waddr     (table_waddr),
+    .wdata     (table_wdata)
   );
 
   gain_table_ram u_gain_table_3 (
-    .clk   (clk),
-    .ren   (1'b1),
-    .raddr ({bank, level[3][6:1]}),
-    .rdata (table_word[3]),
-    .wen   (table_wen[3]),
-    .waddr (table_waddr),
-    .wdata (table_wdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ren       (1'b1),
+    .raddr     ({bank, level[3][6:1]}),
+    .rdata     (table_word[3]),
+    .wen       (table_wen[3]),
+    .waddr     (table_waddr),
+    .wdata     (table_wdata)
   );
 
   // taps, bypass gain 8192 + 0j on tap 0 only

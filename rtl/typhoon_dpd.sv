@@ -161,6 +161,12 @@ module typhoon_dpd #(
   logic         correlator_done;
   logic         correlator_busy;
   logic [31:0]  reduce_cycles;
+  logic         capture_clock_on;
+  logic         correlator_clock_on;
+  logic         solver_clock_on;
+  logic         capture_clk;
+  logic         correlator_clk;
+  logic         solver_clk;
   logic         solver_start;
   logic         solver_abort;
   logic         solver_done;
@@ -431,6 +437,7 @@ module typhoon_dpd #(
 
   dpd u_dpd (
     .clk         (core_clk),
+    .test_mode   (test_mode),
     .in_i        (clip_i),
     .in_q        (clip_q),
     .in_level    (clip_index),
@@ -540,6 +547,12 @@ module typhoon_dpd #(
     .solver_err_trace    (solver_err_trace),
     .solver_err_pivot    (solver_err_pivot),
     .solver_err_saturate (solver_err_saturate),
+    .correlator_busy     (correlator_busy),
+    .solver_busy         (solver_busy),
+    .readback_pending    (readback_enable),
+    .capture_clock_on    (capture_clock_on),
+    .correlator_clock_on (correlator_clock_on),
+    .solver_clock_on     (solver_clock_on),
     .busy                (adapt_busy),
     .state               (adapt_state),
     .solved              (solved),
@@ -547,8 +560,33 @@ module typhoon_dpd #(
     .status              (adapt_status)
   );
 
+  // Unit clocks
+  // Each adaptation unit runs only while adapt_control gives it work.
+  clock_gate u_capture_clock (
+    .clk         (core_clk),
+    .enable      (capture_clock_on),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  clock_gate u_correlator_clock (
+    .clk         (core_clk),
+    .enable      (correlator_clock_on),
+    .test_enable (test_mode),
+    .gated_clk   (correlator_clk)
+  );
+
+  clock_gate u_solver_clock (
+    .clk         (core_clk),
+    .enable      (solver_clock_on),
+    .test_enable (test_mode),
+    .gated_clk   (solver_clk)
+  );
+
   capture u_capture (
-    .clk        (core_clk),
+    .clk        (capture_clk),
+    .ram_clk    (core_clk),
+    .test_mode  (test_mode),
     .rst_n      (core_rst_n),
     .tx_i       (dac_data[13:0]),
     .tx_q       (dac_data[27:14]),
@@ -569,7 +607,7 @@ module typhoon_dpd #(
   );
 
   correlator u_correlator (
-    .clk           (core_clk),
+    .clk           (correlator_clk),
     .rst_n         (core_rst_n),
     .start         (correlator_start),
     .stop          (correlator_stop),
@@ -589,7 +627,7 @@ module typhoon_dpd #(
   );
 
   solver u_solver (
-    .clk          (core_clk),
+    .clk          (solver_clk),
     .rst_n        (core_rst_n),
     .start        (solver_start),
     .abort        (solver_abort),
@@ -644,12 +682,13 @@ module typhoon_dpd #(
   );
 
   gram_ram u_gram (
-    .clk   (core_clk),
-    .ce    (gram_enable),
-    .we    (gram_write),
-    .addr  (gram_address),
-    .wdata (gram_wdata),
-    .rdata (gram_rdata)
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .ce        (gram_enable),
+    .we        (gram_write),
+    .addr      (gram_address),
+    .wdata     (gram_wdata),
+    .rdata     (gram_rdata)
   );
 
   // Scan chains are stitched in the flow.
