@@ -260,7 +260,8 @@ the state compare is still high. Only the solver's divider runs longer: an
 abort or an error finish can leave a division of 64 edges running, which a
 free clock would finish while the solver is idle. Eighty cycles let it finish,
 so every unit stops in the state that a free-running unit reaches after the
-same idle time, apart from data registers that follow their inputs.
+same idle time, apart from data registers that follow their inputs and the
+solver's cycle count, which runs on in idle and is cleared at each start.
 
 The memory gates need no hold time and follow their enables in reset too, when
 no memory is accessed. A memory does nothing on an edge at which its enable is

@@ -399,6 +399,49 @@ These are not checked by this bench:
        request left over from a core reset is dropped by the bridge. The unit
        bench ``tests/unit/control/core_handshake_tb.sv`` pins the cycle
 
+Clock gating bench
+------------------
+
+The top-level bench cannot tell whether a clock gate is closed, so the gating
+of the adaptation units and the memories has a unit bench of its own,
+``tests/unit/gating/gating_tb.sv``. It runs two copies of ``typhoon_dpd`` on
+the same stimulus. In the reference copy the test enables of all ten gates
+(three unit gates, three memory gates and the four table write gates) are
+forced high, so every gated clock runs free while the clock structure stays the
+same. The bench compares ``dac_data``, ``dac_valid``, ``ft_out`` and
+``scan_out`` at every falling core edge and the APB outputs at every falling
+``pclk`` edge, and requires equal core edge counts.
+
+The stimulus follows the top-level bench (stream, amplifier model, register
+sequences) through idle read-backs, a capture alone, a drain in ``CAPTURE``,
+``REDUCE`` and ``SOLVE`` (the last timed into a running division), missing
+feedback and a FIFO fault in a capture, ``rst_n`` alone in each phase with an
+``ADAPT`` write right after the flush, ``presetn`` alone during a reduction,
+a full adaptation with its swap, the three solver error finishes, read-backs
+refused while ``BUSY`` and taken inside the hold after it, and register reads
+while the units are stopped. Over the 507,328 core cycles of the run no output
+differs. Eighteen idle windows of 300 to 500 cycles each start 88 cycles after
+the last activity: in each, every gated clock of the gated copy must show no
+edge and every one of the reference copy an edge each cycle. At each window the
+control registers of the stopped units (capture flags, correlator valid, busy
+and done, solver state, flags, job count and divider) must equal the
+reference's.
+
+``tests/unit/gating/run.sh`` also builds three mutated copies of the RTL and
+requires each to fail on its own check: a hold of one cycle (the capture's
+``failed`` flag stays set and the next capture fails, seen at the ports), a
+hold of 32 cycles (the divider is stopped in a division, seen only by the
+state check) and a solver gate stuck open (seen by the closed-gate check).
+``tests/unit/control/adapt_control_tb.sv`` counts the 80-cycle hold on its
+own and compares the three unit enables with it on every cycle. It failed on a
+copy with a hold of 79.
+
+The bench is two-state, from zero, with one seed and a behavioural model of
+the clock gate cell, so gate timing and scan are not part of it. A one-off run
+against the RTL before the gating (a renamed copy of release 1.0's RTL in the
+same build) also found no difference over the same run; it is not repeated in
+CI, since that reference would go stale.
+
 Surviving mutants
 -----------------
 

@@ -60,6 +60,8 @@ module correlator_tb;
 
   capture u_capture (
     .clk        (clk),
+    .ram_clk    (clk),
+    .test_mode  (1'b0),
     .rst_n      (rst_n),
     .tx_i       (tx_i),
     .tx_q       (tx_q),
@@ -100,12 +102,13 @@ module correlator_tb;
   );
 
   gram_ram u_gram (
-    .clk   (clk),
-    .ce    (bench_read || gram_ce),
-    .we    (gram_we),
-    .addr  (bench_read ? bench_address : gram_addr),
-    .wdata (gram_wdata),
-    .rdata (gram_rdata)
+    .clk       (clk),
+    .test_mode (1'b0),
+    .ce        (bench_read || gram_ce),
+    .we        (gram_we),
+    .addr      (bench_read ? bench_address : gram_addr),
+    .wdata     (gram_wdata),
+    .rdata     (gram_rdata)
   );
 
   // write and pulse monitor

@@ -42,7 +42,8 @@ if build correlator_tb "$root/rtl/capture.sv" "$root/rtl/capture_ram.sv" \
     "$root/rtl/correlator_select.sv" "$root/rtl/correlator_mac.sv" \
     "$root/rtl/correlator_accumulate.sv" "$root/rtl/correlator_multiply.sv" "$root/rtl/carry_save_compressor.sv" \
     "$root/rtl/correlator_round.sv" "$root/rtl/recip_sqrt.sv" "$root/rtl/recip_sqrt_table.sv" \
-    "$root/rtl/gram_ram.sv" "$root/macros/fakeram7_256x32.sv" "$root/macros/fakeram_256x128.sv"; then
+    "$root/rtl/gram_ram.sv" "$root/macros/fakeram7_256x32.sv" "$root/macros/fakeram_256x128.sv" \
+    "$root/rtl/clock_gate.sv" "$root/tests/unit/clocks/cells/ICGx1_ASAP7_75t_SL.sv"; then
   # full-scale random feedback saturates the higher orders, 0.7 of full scale does not
   for vectors in "full 1 37 32767" "moderate 2 0 23000"; do
     set -- $vectors

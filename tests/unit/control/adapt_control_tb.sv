@@ -41,6 +41,12 @@ module adapt_control_tb;
   logic        solver_err_trace = 1'b0;
   logic        solver_err_pivot = 1'b0;
   logic        solver_err_saturate = 1'b0;
+  logic        correlator_busy;
+  logic        solver_busy;
+  logic        readback_pending = 1'b0;
+  logic        capture_clock_on;
+  logic        correlator_clock_on;
+  logic        solver_clock_on;
   logic        busy;
   logic [2:0]  state;
   logic        solved;
@@ -58,6 +64,45 @@ module adapt_control_tb;
   adapt_control dut (.*);
 
   always #1 clk = !clk;
+
+  assign correlator_busy = reduce_left > 0;
+  assign solver_busy = solve_left > 0;
+
+  // Clock enables
+  // Each enable must follow its unit's activity, reset and a hold of exactly
+  // HOLD cycles after both, which the bench counts on its own.
+  localparam int HOLD = 80;
+
+  int capture_hold = 0;
+  int correlator_hold = 0;
+  int solver_hold = 0;
+  int enable_errors = 0;
+  int closed_cycles = 0;
+  bit capture_active;
+  bit correlator_active;
+  bit solver_active;
+
+  assign capture_active = state == 3'd2;
+  assign correlator_active = state == 3'd3 || correlator_busy;
+  assign solver_active = state == 3'd4 || solver_busy;
+
+  always @(posedge clk) begin
+    capture_hold <= (!rst_n || capture_active) ? HOLD : (capture_hold > 0 ? capture_hold - 1 : 0);
+    correlator_hold <= (!rst_n || correlator_active) ? HOLD : (correlator_hold > 0 ? correlator_hold - 1 : 0);
+    solver_hold <= (!rst_n || solver_active) ? HOLD : (solver_hold > 0 ? solver_hold - 1 : 0);
+  end
+
+  always @(negedge clk) begin
+    if (capture_clock_on !== (capture_active || !rst_n || capture_hold > 0)
+        || correlator_clock_on !== (correlator_active || !rst_n || correlator_hold > 0)
+        || solver_clock_on !== (solver_active || !rst_n || solver_hold > 0 || readback_pending)) begin
+      enable_errors++;
+      if (enable_errors <= 5)
+        $display("ERROR t=%0t clock enables %b%b%b, state %0d", $time, capture_clock_on, correlator_clock_on,
+                 solver_clock_on, state);
+    end
+    if (!capture_clock_on && !correlator_clock_on && !solver_clock_on) closed_cycles++;
+  end
 
   // Stand-ins
   always @(posedge clk) begin
@@ -267,6 +312,16 @@ module adapt_control_tb;
     draining <= 1'b0;
     check(!busy && solver_abort && status[ERR_ABORTED] && !solved, "drain aborts the solve");
 
+    // Solver clock for a read-back only
+    step(HOLD + 5);
+    check(!solver_clock_on, "solver clock stopped in idle");
+    readback_pending <= 1'b1;
+    step(4);
+    check(solver_clock_on, "solver clock runs for a read-back");
+    readback_pending <= 1'b0;
+    step(1);
+    check(!solver_clock_on, "solver clock stops after the read-back");
+
     // Clear of a flag in the cycle it is set
     step(10);
     clear_all();
@@ -277,6 +332,8 @@ module adapt_control_tb;
     status_clear <= 7'd0;
     step(1);
     check(status[ERR_BUSY], "set wins over clear");
+    check(enable_errors == 0, $sformatf("%0d cycles with a wrong clock enable", enable_errors));
+    check(closed_cycles > 200, $sformatf("all unit clocks stopped for only %0d cycles", closed_cycles));
 
     if (errors == 0) begin
       $display("PASS adapt_control");

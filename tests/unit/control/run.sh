@@ -21,7 +21,7 @@ run() {
 
 run frame_counter_tb "$root/rtl/frame_counter.sv"
 run bank_control_tb "$root/rtl/bank_control.sv"
-run adapt_control_tb "$root/rtl/adapt_control.sv"
+run adapt_control_tb "$root/rtl/adapt_control.sv" "$root/rtl/clock_hold.sv"
 
 # core_handshake: its misses must be exactly those listed
 listed=$(sed -n 's/^\([a-z_][a-z_0-9]*\) .*/\1/p' "$root/tests/unit/control/listed_misses.txt" | sort)

@@ -38,6 +38,7 @@ module main_path_tb;
 
   dpd u_dpd (
     .clk         (clk),
+    .test_mode   (1'b0),
     .in_i        (clip_i),
     .in_q        (clip_q),
     .in_level    (clip_index),
