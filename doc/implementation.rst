@@ -99,8 +99,14 @@ saved only 1.2% of the cells and changed the worst slack by under 1 ps
 The flow infers no clock gates, so ``flow/synth.tcl`` runs Yosys
 ``clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE`` ahead of
 ``dfflibmap``. The gates that it adds are then moved from the tied-low SE onto
-the ``test_mode`` port. The mux legs and test muxes that the RTL instantiates
-are left as written. Register names are kept with ``splitnets`` and
+the ``test_mode`` port. The mux legs, test muxes, unit gates and memory gates
+that the RTL instantiates are left as written. The registers behind the
+capture, correlator and solver gates get no gate from ``clockgate``: their
+enables are turned into multiplexers (``dffunmap -ce-only``) first, found as
+the flip-flops whose clock comes from a unit gate, and the step stops if a
+unit gate has none. This costs about 6,000 cells of multiplexers (143,657
+cells against 137,685 with the gates), which switch only while their unit
+runs. Register names are kept with ``splitnets`` and
 ``rename -wire`` before mapping, and the netlist is flattened.
 
 ``DFFHQx4`` has no scan twin, so it is added to ``DONT_USE_CELLS`` on make's
@@ -436,11 +442,28 @@ order:
    the tree net above it whose arrival, plus the delay from the gate to its own
    leaves, comes closest to the mean arrival of the ungated leaves. Where
    several gates land on one crowded net, they share one
-   ``BUFx16f_ASAP7_75t_SL`` for each group of up to eight.
+   ``BUFx16f_ASAP7_75t_SL`` for each group of up to eight. The capture,
+   correlator and solver gates sit at the root of their units' subtrees and
+   are placed like the others. Synthesis gives the registers behind them no
+   gate of their own (see Synthesis). In a trial with such gates below the
+   unit gates, every one of them landed on its unit gate's output, and the
+   solver's registers behind them came up to 110 ps after the mean of the
+   ungated ones, with 415 ps of insertion. Should a gate ever sit below
+   another, the step places the upper gates first, times the tree again and
+   then places the lower ones, in groups behind a ``BUFx16f_ASAP7_75t_SL``
+   on the upper gate's output where more than eight choose it, with the upper
+   gate sized up to ``ICGx5_ASAP7_75t_SL``. It stops if any gate drives more
+   than eight other gates.
 #. Each SRAM clock pin gets a ``BUFx16f_ASAP7_75t_SL`` of its own, fed from
    the tree net nearest to it. On its own tree the tree builder clocked the
    SRAMs well ahead of the registers, and one buffer for a facing pair of gain
-   tables gave a 123 ps slew.
+   tables gave a 123 ps slew. A pin behind its own access gate (the capture
+   and Gram memories and the gain tables' write clocks) keeps the gate in
+   place of the buffer. The gate is taken off the tree with the pin, sized up
+   to ``ICGx4_ASAP7_75t_SL``, put at the pin and fed from the net one level
+   above the buffer's, because it is slower than the buffer. Fed from the
+   same net, the transmit capture memory's clock was the latest of the block,
+   31 ps after the port registers' mean, and set the insertion.
 #. The trunk root is added after the tree, because the tree builder builds
    nothing below a net that a buffer already drives (CTS-0105). Left to drive
    the trunk itself, the OR3 saw a 165 ps slew.
@@ -533,7 +556,10 @@ read -1.3 ps behind that gate (``runs/second_closure_run.rst``). The session
 cannot read slow-corner setup, so it does not run ``repair_timing``: it puts
 a ``BUFx2_ASAP7_75t_R`` in front of each endpoint pin under the margin, which
 delays no other endpoint, and only where the setup list leaves the pin at
-least 30 ps after 25 ps for each buffer. It runs up to three rounds and
+least 30 ps after 25 ps for each buffer. SRAM input pins are held to 22 ps
+instead of 12, because in release 1.0 the second route took 9.5 ps of hold
+from the Gram's write data, which the ECO had left at 12 ps and sign-off read
+at 2.5 ps. It runs up to three rounds and
 stops on a session with both corners and on an incomplete setup list. The
 stage then routes the whole block again, because the repair needs a global
 route for every net that it changes, and the router adds none to nets that

@@ -126,42 +126,96 @@ set target [expr { [tcl::mathop::+ {*}$ungated] / [llength $ungated] }]
 utl::info FLW 934 [format "Ungated leaves: %d, arrival %.1f to %.1f ps, mean %.1f ps" \
   [llength $ungated] [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated] $target]
 
-# Net for each gate
-set choices {}
+# Gates below gates
+# The capture, correlator and solver have a gate at the root of their subtree,
+# and synthesis's gates for their registers hang below it. The root gates are
+# placed first and the gates below them once the arrivals under the moved
+# roots are timed again. A root gate is sized up to an ICGx5, since it drives
+# its unit's whole tree.
+proc gate_above { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return "NULL"
+    }
+    if { [$driver getSourceType] == "TIMING" } {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] && ![string match *u_clock_mux.* [$driver getName]] } {
+      return $driver
+    }
+    return "NULL"
+  }
+}
+
+set root_gates {}
+set nested_gates {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_mux.* [$inst getName]] } {
     continue
   }
-  set leaves [leaf_nets_below [[$inst findITerm GCLK] getNet]]
-  if { [llength $leaves] == 0 } {
+  if { [llength [leaf_nets_below [[$inst findITerm GCLK] getNet]]] == 0 } {
     continue
   }
-  set clock_arrival [pin_arrival "[$inst getName]/CLK"]
-  set leaf_arrivals [lmap leaf $leaves { leaf_arrival $leaf }]
-  set below [expr { [tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals] - $clock_arrival }]
-  set net [[$inst findITerm CLK] getNet]
-  set best_net $net
-  set best_error [expr { abs($clock_arrival + $below - $target) }]
-  while { 1 } {
-    set driver [driver_of $net]
-    if { $driver == "NULL" || [$driver getSourceType] != "TIMING" } {
-      break
-    }
-    set arrival [pin_arrival "[$driver getName]/A"]
-    set net [[$driver findITerm A] getNet]
-    if { abs($arrival + $below - $target) < $best_error } {
-      set best_net $net
-      set best_error [expr { abs($arrival + $below - $target) }]
+  set above [gate_above $inst]
+  if { $above == "NULL" } {
+    lappend root_gates $inst
+  } else {
+    lappend nested_gates $inst
+    if { [lsearch -exact $root_gates $above] < 0 && [lsearch -exact $nested_gates $above] < 0 } {
+      lappend root_gates $above
     }
   }
-  dict lappend choices $best_net $inst
 }
-unset_case_analysis $stopped
+set root_gates [lsort -unique $root_gates]
+set unit_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set unit_gates 0
+foreach inst $root_gates {
+  foreach other $nested_gates {
+    if { [gate_above $other] == $inst } {
+      $inst swapMaster $unit_master
+      incr unit_gates
+      break
+    }
+  }
+}
+utl::info FLW 936 "Clock gates: [llength $root_gates] on the core tree ($unit_gates unit gates), [llength $nested_gates] below a unit gate"
+
+# Net for each gate
+proc choose_nets { gates target } {
+  set choices {}
+  foreach inst $gates {
+    set leaves [leaf_nets_below [[$inst findITerm GCLK] getNet]]
+    set clock_arrival [pin_arrival "[$inst getName]/CLK"]
+    set leaf_arrivals [lmap leaf $leaves { leaf_arrival $leaf }]
+    set below [expr { [tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals] - $clock_arrival }]
+    set net [[$inst findITerm CLK] getNet]
+    set best_net $net
+    set best_error [expr { abs($clock_arrival + $below - $target) }]
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver == "NULL" || [$driver getSourceType] != "TIMING" } {
+        break
+      }
+      set arrival [pin_arrival "[$driver getName]/A"]
+      set net [[$driver findITerm A] getNet]
+      if { abs($arrival + $below - $target) < $best_error } {
+        set best_net $net
+        set best_error [expr { abs($arrival + $below - $target) }]
+      }
+    }
+    dict lappend choices $best_net $inst
+  }
+  return $choices
+}
 
 # Gates on a crowded net
 # Up to eight gates join their chosen net. More than that go in groups of at
 # most eight, by place, behind one BUFx16f each that hangs a level higher, so
-# the net sees one pin a group in place of every gate's wire.
+# the net sees one pin a group in place of every gate's wire. On a net that a
+# unit gate drives, the groups' buffers hang on that net itself.
 proc split_by_place { insts limit } {
   if { [llength $insts] <= $limit } {
     return [list $insts]
@@ -180,39 +234,65 @@ proc split_by_place { insts limit } {
             [split_by_place [lrange $sorted $half end] $limit]]
 }
 
-set gate_limit 8
-set moved_gates 0
-set group_index 0
-dict for { net insts } $choices {
-  set driver [driver_of $net]
-  if { [llength $insts] <= $gate_limit || $driver == "NULL" || [$driver getSourceType] != "TIMING" } {
-    foreach inst $insts {
-      set clock_pin [$inst findITerm CLK]
-      if { [$clock_pin getNet] != $net } {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        incr moved_gates
+# The hook is sourced inside a procedure, so the counts are global.
+proc hang_gates { choices } {
+  global moved_gates group_index
+  set gate_limit 8
+  dict for { net insts } $choices {
+    set driver [driver_of $net]
+    if { [llength $insts] <= $gate_limit || $driver == "NULL" } {
+      foreach inst $insts {
+        set clock_pin [$inst findITerm CLK]
+        if { [$clock_pin getNet] != $net } {
+          $clock_pin disconnect
+          $clock_pin connect $net
+          incr moved_gates
+        }
       }
+      continue
     }
-    continue
-  }
-  foreach group [split_by_place $insts $gate_limit] {
-    set x_sum 0
-    set y_sum 0
-    foreach inst $group {
-      lassign [$inst getLocation] x y
-      incr x_sum $x
-      incr y_sum $y
+    set feed $net
+    if { [$driver getSourceType] == "TIMING" } {
+      set feed [[$driver findITerm A] getNet]
     }
-    set count [llength $group]
-    set loads [lmap inst $group { $inst findITerm CLK }]
-    add_buffer BUFx16f_ASAP7_75t_SL clock_gate_group_$group_index [[$driver findITerm A] getNet] $loads \
-      [expr { $x_sum / $count }] [expr { $y_sum / $count }]
-    incr group_index
-    incr moved_gates $count
+    foreach group [split_by_place $insts $gate_limit] {
+      set x_sum 0
+      set y_sum 0
+      foreach inst $group {
+        lassign [$inst getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set count [llength $group]
+      set loads [lmap inst $group { $inst findITerm CLK }]
+      add_buffer BUFx16f_ASAP7_75t_SL clock_gate_group_$group_index $feed $loads \
+        [expr { $x_sum / $count }] [expr { $y_sum / $count }]
+      incr group_index
+      incr moved_gates $count
+    }
   }
 }
-utl::info FLW 933 "Functional clock gates moved: $moved_gates, gate groups behind a buffer: $group_index"
+
+set ::moved_gates 0
+set ::group_index 0
+hang_gates [choose_nets $root_gates $target]
+estimate_parasitics -placement
+hang_gates [choose_nets $nested_gates $target]
+unset_case_analysis $stopped
+utl::info FLW 933 "Functional clock gates moved: $::moved_gates, gate groups behind a buffer: $::group_index"
+
+# No gate may drive more than eight other gates' clock pins.
+foreach inst [concat $root_gates $nested_gates] {
+  set gate_loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      incr gate_loads
+    }
+  }
+  if { $gate_loads > 8 } {
+    utl::error FLW 937 "Clock gate [$inst getName] drives $gate_loads other gates"
+  }
+}
 
 # SRAM clock pins onto the register tree
 # Each macro clock pin gets a BUFx16f of its own at the pin. The buffers hang
@@ -221,17 +301,37 @@ utl::info FLW 933 "Functional clock gates moved: $moved_gates, gate groups behin
 # the registers. The pins take 25 fF each. Hung on the leaf net itself, two
 # gain tables loaded one leaf with 118 fF and came 65 ps after it, and one
 # BUFx12f for both pins of a gain table still gave a 123 ps slew.
+# A pin behind its own access gate keeps the gate in place of the buffer: the
+# gate is sized up to an ICGx4, moved to the pin and hung one level higher,
+# since it is slower than the buffer. Hung on the same net, the transmit
+# capture memory was the latest clock pin of the block, 31 ps after the
+# port registers' mean.
 set macro_pins {}
 foreach entry $macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  dict lappend macro_pins $inst_name [list $pin_name $net_name]
+  lassign $entry macro_name inst_name pin_name net_name
+  dict lappend macro_pins $macro_name [list $inst_name $pin_name $net_name]
+}
+
+# The macro pin that an entry clocks, directly or through its gate
+proc clocked_pin_box { inst_name pin_name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    return [[$inst findITerm $pin_name] getBBox]
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$load isInputSignal] } {
+      return [$load getBBox]
+    }
+  }
+  utl::error FLW 935 "Clock gate $inst_name drives no macro pin"
 }
 
 set buffer_index 0
-dict for { inst_name pins } $macro_pins {
-  lassign [lindex $pins 0] pin_name net_name
-  set inst [$block findInst $inst_name]
-  set pin_box [[$inst findITerm $pin_name] getBBox]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+dict for { macro_name pins } $macro_pins {
+  lassign [lindex $pins 0] inst_name pin_name net_name
+  set pin_box [clocked_pin_box $inst_name $pin_name]
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set best "NULL"
@@ -249,18 +349,33 @@ dict for { inst_name pins } $macro_pins {
     }
   }
   if { $best == "NULL" } {
-    utl::error FLW 932 "No register leaf below the clock of $inst_name"
+    utl::error FLW 932 "No register leaf below the clock of $macro_name"
   }
 
   set leaf_buffer [driver_of $best]
   set feed [[$leaf_buffer findITerm A] getNet]
   foreach pin $pins {
-    set iterm [$inst findITerm [lindex $pin 0]]
-    set box [$iterm getBBox]
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set box [clocked_pin_box $inst_name $pin_name]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $inst_name != $macro_name } {
+      set gate_feed $feed
+      set feed_driver [driver_of $feed]
+      if { $feed_driver != "NULL" && [$feed_driver getSourceType] == "TIMING" } {
+        set gate_feed [[$feed_driver findITerm A] getNet]
+      }
+      $inst swapMaster $gate_master
+      $iterm connect $gate_feed
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      puts "  $macro_name behind [$inst getName], fed beside [$leaf_buffer getName]"
+      continue
+    }
     set buffer [add_buffer BUFx16f_ASAP7_75t_SL macro_clock_$buffer_index $feed [list $iterm] $x $y]
-    puts "  $inst_name/[lindex $pin 0] on [$buffer getName], fed beside [$leaf_buffer getName]"
+    puts "  $macro_name/$pin_name on [$buffer getName], fed beside [$leaf_buffer getName]"
     incr buffer_index
   }
 }

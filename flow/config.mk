@@ -113,6 +113,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # route; the closure run's ECO repaired to 5 ps, and after the block was
 # routed again sign-off read one scan path 5.6 ps slower (-0.6 ps).
 export ECO_HOLD_MARGIN = 12
+# SRAM input pins get 22 ps: release 1.0's second route took 9.5 ps of hold
+# from the Gram's write data after the ECO had left it at 12 ps.
+export ECO_MACRO_HOLD_MARGIN = 22
 export ECO_SETUP_MARGIN = 0
 # The hold session with the fast corner alone (flow/eco_hold.tcl) puts
 # BUFx2 cells in front of failing endpoint pins, at most ECO_HOLD_ROUNDS a

@@ -20,6 +20,9 @@ if { $corners != "fast" } {
 
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# SRAM input pins keep a larger margin, since the second route moves their
+# hold more than a register's (9.5 ps at the Gram's write data in release 1.0)
+set macro_hold_margin $::env(ECO_MACRO_HOLD_MARGIN)
 # Setup slack that an endpoint must keep at the slow corner after its buffers
 set setup_floor $::env(ECO_HOLD_SETUP_FLOOR)
 # Slow-corner delay charged for each buffer: a BUFx2 with its short net
@@ -81,10 +84,18 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # An endpoint comes once for each clock that it is timed on: each pin is
   # taken once, with its worst slack.
   set hold_pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr { max($hold_margin, $macro_hold_margin) }] \
     -group_path_count 100000 -endpoint_path_count 1] {
     set name [get_full_name [$path_end pin]]
     set slack [get_property $path_end slack]
+    set margin $hold_margin
+    set endpoint [get_pins -quiet $name]
+    if { $endpoint != {} && [[[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getMaster] getType] == "BLOCK" } {
+      set margin $macro_hold_margin
+    }
+    if { $slack >= $margin } {
+      continue
+    }
     if { ![dict exists $hold_pins $name] || $slack < [dict get $hold_pins $name] } {
       dict set hold_pins $name $slack
     }
@@ -115,7 +126,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     incr patched
     incr total
   }
-  utl::info FLW 987 "Round $round: [dict size $hold_pins] endpoints under $hold_margin ps, $patched buffers"
+  utl::info FLW 987 "Round $round: [dict size $hold_pins] endpoints under $hold_margin ps ($macro_hold_margin ps at SRAM pins), $patched buffers"
   if { $patched == 0 } {
     break
   }

@@ -37,6 +37,23 @@ yosys rename -wire t:*DFF*
 # The mux and test cells of the RTL are also ICGs, so only the gates that
 # clockgate adds are moved from the tied-low SE onto the test port.
 set existing_gates [tee -q -s result.string select -list t:ICG*]
+
+# Registers behind a unit gate
+# The capture, correlator and solver are gated at the root of their clock, so
+# their registers get no second gate: their enables become multiplexers before
+# clockgate runs. A gate below the unit gate left those
+# registers a gate and its buffers behind the rest of the tree (110 ps in the
+# first trial), and each unit is idle most of the time anyway.
+foreach gate {u_capture_clock.u_icg u_correlator_clock.u_icg u_solver_clock.u_icg} {
+  set count [tee -q -s result.string select -count c:$gate %co:+\[GCLK\] %co:+\[C,CLK\] t:\$_*DFF* %i]
+  if { ![regexp {(\d+) objects} $count -> count] || $count == 0 } {
+    error "No registers found behind the unit gate $gate"
+  }
+  puts "Registers behind $gate: $count"
+}
+yosys select -set unit_flops c:u_capture_clock.u_icg c:u_correlator_clock.u_icg c:u_solver_clock.u_icg \
+  %u %u %co:+\[GCLK\] %co:+\[C,CLK\] t:\$_*DFF* %i
+dffunmap -ce-only @unit_flops
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
 yosys cd $::env(DESIGN_NAME)
 set gate_count 0

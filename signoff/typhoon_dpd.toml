@@ -2,9 +2,14 @@ include = "signoff/typhoon_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database that [files] names; -D stage=5_route judges an earlier one,
+# as for the power of a routed database before the ECO.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/typhoon_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/typhoon_dpd/base/6_final.odb"
+odb = "build/flow/results/asap7/typhoon_dpd/base/$stage.odb"
 gds = "build/flow/results/asap7/typhoon_dpd/base/6_final.gds"
 
 [[macro]]
