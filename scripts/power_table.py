@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Power of a sign-off power run by unit and by class, from power/instances.tsv.
 
-usage: power_table.py INSTANCES_TSV [--macro-mw NAME=MW ...]
+usage: power_table.py INSTANCES_TSV [STATED_MW]
+
+STATED_MW is the macro power that the power check adds to the cells' own.
 """
 import re
 import sys
@@ -42,14 +44,12 @@ def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
     path = sys.argv[1]
-    extra = {}
-    for arg in sys.argv[2:]:
-        if arg.startswith("--macro-mw"):
-            continue
-        name, _, value = arg.partition("=")
-        if not value:
-            sys.exit(f"power_table: bad argument {arg}")
-        extra[name] = float(value)
+    stated = 0.0
+    if len(sys.argv) > 2:
+        try:
+            stated = float(sys.argv[2])
+        except ValueError:
+            sys.exit(f"power_table: bad stated power {sys.argv[2]}")
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -85,7 +85,6 @@ def main():
               + f" {row['total']:>9.2f}")
     print(f"{'all':<22} {sum(counts.values()):>7} " + " ".join(f"{classes[k]:>13.2f}" for k in kinds)
           + f" {total:>9.2f}")
-    stated = sum(extra.values())
     if stated:
         print(f"stated macro power added: {stated:.2f} mW, total {total + stated:.2f} mW")
 
