@@ -350,6 +350,24 @@ takes a first stage that drives a port as a broken synchronizer. The temporary
 SI ties and the ties that held ``scan_out`` low are removed. The chains are
 listed in ``scan_chains.txt`` beside the results.
 
+That order only stands until the tree is built. ``flow/scan_order.tcl``,
+sourced from ``flow/clock_tree_post.tcl`` once the gate moves, the SRAM clock
+buffers and the trunk root are legalized and before any repair, stitches each
+tree's flops again along the tree itself. It walks down from the tree's root
+through the clock buffers and gates, depth first. At each net the next branch
+is the nearest one whose latest clock arrival is at most 5 ps after the flop
+where the chain stands (else the earliest one), and the net's own flops come
+last, nearest first and shortened by 2-opt. The walk starts at the first
+chain's ``scan_in`` pin and is cut into the tree's chains at their lengths
+from the placement stitch, so ports, gates, lengths and the rule on
+synchronizer first stages are kept, and ``scan_chains.txt`` is written again.
+Two flops on one leaf share all but a few picoseconds of their clock path,
+while two placement neighbours often hang behind different clock gates, and
+at the fast corner three such links in four missed the hold margin
+(``runs/scan_order.rst``). The script stops if a chain already carries a
+buffer between two flops, or if a net clocks more than 128 scan flops, which
+means that no tree has been built.
+
 .. list-table::
    :header-rows: 1
 

@@ -277,7 +277,8 @@ The RTL has the scan ports and ties ``scan_out`` low. The chains themselves
 are built in the flow. ``flow/scan_swap.tcl`` turns every plain flip-flop into
 the kit's ``SDFH`` scan flop of the same drive and Vt before placement, with SE
 on ``scan_en`` and SI tied low. ``flow/scan_stitch.tcl`` then stitches 16
-chains, ``scan_in[i]`` to ``scan_out[i]``, by placement before the clock tree.
+chains, ``scan_in[i]`` to ``scan_out[i]``, by placement before the clock tree,
+and ``flow/scan_order.tcl`` stitches them again along the built tree.
 Each chain stays inside one clock tree, and none ends on a synchronizer's first
 stage. The reset synchronizers and the clock mux's leg chains have asynchronous
 flip-flops, which have no scan twin, so they stay out of the chains.

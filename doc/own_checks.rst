@@ -216,7 +216,8 @@ Scan shift
 ----------
 
 After placement the flow stitches every scan flop into one of 16 chains, from
-``scan_in[i]`` to ``scan_out[i]`` (``flow/scan_stitch.tcl``). The kit's scan
+``scan_in[i]`` to ``scan_out[i]`` (``flow/scan_stitch.tcl``), and orders them
+again along the clock tree once it is built (``flow/scan_order.tcl``). The kit's scan
 flops (``SDFHx1`` to ``SDFHx4``) have only the output ``QN``, so every stage
 inverts, and hold repair can put buffers anywhere along a chain. The check
 finds the chains in a gate netlist on its own and then shifts a pattern

@@ -7,7 +7,9 @@
 # as that step does, and writes 3_6_ci_stitched.odb for
 # `signoff run --early`. No stage of the flow reads it. The cells that the
 # stitching adds are placed but not legalized, which the early run does not
-# judge beyond taps.
+# judge beyond taps. The chains keep the placement order, since
+# flow/scan_order.tcl needs the clock tree. Ports, gates and scan_in paths are
+# the same in both orders.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 

@@ -403,6 +403,9 @@ detailed_placement
 
 estimate_parasitics -placement
 
+# Scan chains in the order of the finished tree, ahead of any repair
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Constraints on the built tree
 # The port budgets count from the mean clock arrival at the registers, which
 # at_mean_arrival gives only once the tree exists. SDC_FILE is gone at this

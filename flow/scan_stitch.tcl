@@ -14,6 +14,10 @@
 #
 # The chains are written to scan_chains.txt beside the results, in order,
 # for the record. The shift simulation traces the netlist on its own.
+#
+# This order holds only until the tree is built: flow/scan_order.tcl then
+# stitches each clock root's flops again along its tree, keeping the ports,
+# gates and chain lengths made here, and writes scan_chains.txt again.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
