@@ -238,13 +238,15 @@ memory gates against the macro models, and found no fault there.
        registers hundreds of picoseconds late, far past the 350 ps insertion
        and 80 ps skew limits.
      - serious
-     - The clock-tree step places the unit gates first, sized up to
-       ``ICGx5``, times the tree again and then places the gates below them.
-       Where more than eight gates choose a net that a gate drives, they go
-       in groups behind a ``BUFx16f`` on that net, and the step stops if any
-       gate still drives more than eight gates.
-     - Clock-tree trial with ``scripts/clock_report.tcl``
-       (``runs/power_recovery.rst``).
+     - Synthesis gives the registers behind a unit gate no gate of their
+       own, since the trial showed that no placement of the lower gates came
+       early enough (415 ps insertion, 137 ps skew). The clock-tree step
+       also places any gate below a gate in a second pass, behind buffers
+       where more than eight share a net, and stops if a gate drives more
+       than eight gates.
+     - Clock-tree trials A to C with ``scripts/clock_report.tcl``
+       (``runs/power_recovery.rst``): 332.2 ps insertion and 53.8 ps skew
+       in trial C.
    * - G-2
      - The memory access gates replace the ``BUFx16f`` in front of each
        macro clock pin with a slower clock gate, so the seven macro clocks
@@ -252,9 +254,10 @@ memory gates against the macro models, and found no fault there.
        the fast corner, part of the 22 ps of insertion headroom and part of
        the Gram enable's setup.
      - moderate
-     - The gates are sized up to ``ICGx4`` and placed at the pin. The hold
-       repair and the ECO mend the hold, and the insertion and macro slack
-       are judged on the trial and on the routed layout.
+     - The gates are sized up to ``ICGx4``, placed at the pin and hung one
+       tree level above the buffer's net, which in trial C made the memories
+       earlier than the latest register. The ECO holds SRAM inputs to 22 ps
+       instead of 12.
      - Clock-tree trial, ``make macro-slack`` and ``scripts/clock_report.tcl``
        on the final layout.
    * - G-3

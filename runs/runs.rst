@@ -115,6 +115,15 @@ without taps.
      - 0
      - 0 router violations in both routes; ``routing`` check 5 of 5
      - 20,649
+   * - power trial C
+     - clock gating RTL (6cf6e8c), flow of aff7878
+     - detailed routing, then the sign-off's ``power`` check (68.4 mW)
+     - +8.0 (the ECO's reading of the extracted route, before repair)
+     - not read
+     - -5.1 ps before the ECO's repair
+     - 0
+     - 0 router violations
+     - 24,197 with macros and taps, as the flow reports it
 
 The records of the runs that decided something are:
 
@@ -133,6 +142,9 @@ The records of the runs that decided something are:
   behind the FIFO clock gates and the fixes that came after it.
 * ``runs/third_closure_run.rst``, the third closure run, which ended in
   ``SIGNOFF PASS`` with every own check passing.
+* ``runs/power_recovery.rst``, the clock-tree trials of the clock gating and
+  the power of its routed database; ``runs/scan_order.rst``, the scan chains
+  stitched along the built tree.
 * ``runs/release_run.rst``, the release run, which repeated every figure of
   the third closure run and ended in ``SIGNOFF PASS`` under the release
   bars.

@@ -73,6 +73,34 @@ setting nearest it, the RTL synthesizes to about 137,200 cells
 (`runs/synthesis_mapping.rst`), and no logic was cut or added to meet the
 estimate.
 
+## Power recovery towards release 1.1
+
+The limits now hold the workload run's power to at most 84.5 mW (release
+1.0: 94.0 mW) at the same function, modes and outline. The block now stops
+the clocks of the capture, correlator and solver while they have no work and
+clocks each SRAM only on the edges that access it (the gain tables' write
+clocks, the capture and Gram memories), with `test_mode` opening every gate
+(doc/spec_clocks.rst, section Clock gating of idle units; review cases G-1
+to G-3 in doc/design_review.rst). The scan chains are stitched again along
+the built clock tree, which took the clock-tree step's hold buffers on
+release 1.0's placement from 7,572 to 3,465.
+
+Release 1.1 is **not made and not signed off yet**. What has been measured
+(`runs/power_recovery.rst`):
+
+| Figure | Release 1.0 | Now | Run, commit |
+|---|---|---|---|
+| Power, workload run | 94.0 mW | 68.4 mW, routed database before the ECO | `signoff run --only power -D stage=5_3_fillcell`, layout of aff7878 |
+| Insertion, core skew, port spread | 336.4, 49.8, 23.8 ps (same flow, clock-tree step) | 332.2, 53.8, 16.1 ps | `make cts-trial`, aff7878 |
+| Hold buffers after the clock tree | 7,572 | 6,478 | clock-tree step, aff7878 |
+| Global routing overflow | none | none | aff7878 |
+| Router violations | 0 | 0 after the first route | aff7878 |
+| Sign-off bench, latency, reduction | 76 cycles, 58,910 | 76 cycles, 58,910 | `signoff run --only design,bench`, 6cf6e8c |
+
+That layout predates the scan chain order (dc7aea4). The ECO, the final
+stage and the whole sign-off have not run on the new design yet, so every
+other figure of the table above is still release 1.0's.
+
 ## Documents
 
 | Document | Contents |
@@ -152,6 +180,13 @@ RTL change needs a reason from a report, a review or a failing test.
 The figures are from `make synth` and `make floorplan` on the frozen RTL. The
 layout of the first full pass is of the RTL before that change (137,353 cells,
 186.09 x 231.53 um die).
+
+The clock gating for power is the latest RTL change (6cf6e8c), made for the
+power limit after the review in doc/design_review.rst (G-1 to G-3). It adds
+`rtl/clock_hold.sv` and a `clock_gate` in each SRAM wrapper. The block's
+ports and registers behave as before: the sign-off bench passes unchanged and
+`tests/unit/gating` compares the block against a copy with every gate held
+open.
 
 The closure work changed the RTL in three more commits, each without
 changing its function, and each proved equivalent to the module it replaced:
