@@ -72,6 +72,13 @@ a separate build folder (901b0ee).
      - 16.1
      - 6,478
      - +22.2
+   * - D
+     - C with the scan chains stitched along the built tree
+     - 332.2
+     - 53.8
+     - 16.1
+     - 3,686
+     - +11.3
 
 Trial A read, in its own words::
 
@@ -98,7 +105,10 @@ In trial B the latest clock pins were the memories behind their access gates
 macro pin before. Trial C hangs each such gate one tree level higher, and the
 latest pins are registers again (``u_cfr_1`` pulse generator, 332.2 ps).
 Trial C also took 1,094 fewer hold buffers than release 1.0. Where the
-difference comes from was not analysed.
+difference comes from was not analysed. Trial D is trial C's placement with
+the chain order of ``runs/scan_order.rst``: the hold endpoints before repair
+fell from 3,164 to 806 and the buffers from 6,478 to 3,686, with the tree
+unchanged. It was not routed.
 
 Routed database
 ---------------
@@ -210,4 +220,28 @@ needs its full route again, so the unit split above has no release 1.0 column.
 
 The chain order on the built tree (``runs/scan_order.rst``) came after this
 database and is not in it.
+
+The two windows of ``runs/mode_power.rst`` were measured again on the same
+database with their configurations unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window of ``rate_switch``
+     - Release 1.0 (mW)
+     - Routed, before the ECO (mW)
+   * - wideband segment (``signoff/power_wideband_segment.toml``)
+     - 87.4
+     - 54.0 (check passed)
+   * - narrowband segment (``signoff/power_narrowband.toml``)
+     - 66.9
+     - 42.2 (33.8 mW of cells and memories from ``power/instances.tsv``
+       plus the stated 8.4 mW)
+
+The narrowband check failed its ``period/clk_orx`` item as in release 1.0,
+since it reads the ``clk_orx`` period over the whole run, which starts in
+wideband, and not over the window. It gives no figure when it fails, so the
+narrowband figure is summed from its instance table. The ratio of the two
+windows' cell and memory power is 0.742 (33.8 against 45.6 mW), against
+1 / 1.3563 = 0.737 for the same work at the narrowband period.
 

@@ -92,7 +92,8 @@ Release 1.1 is **not made and not signed off yet**. What has been measured
 |---|---|---|---|
 | Power, workload run | 94.0 mW | 68.4 mW, routed database before the ECO | `signoff run --only power -D stage=5_3_fillcell`, layout of aff7878 |
 | Insertion, core skew, port spread | 336.4, 49.8, 23.8 ps (same flow, clock-tree step) | 332.2, 53.8, 16.1 ps | `make cts-trial`, aff7878 |
-| Hold buffers after the clock tree | 7,572 | 6,478 | clock-tree step, aff7878 |
+| Hold buffers after the clock tree | 7,572 | 6,478; 3,686 with the chains stitched along the tree | clock-tree step, aff7878; dc7aea4 |
+| Power, `rate_switch` windows | 87.4 mW wideband, 66.9 mW narrowband | 54.0 mW, 42.2 mW (the narrowband check fails its `clk_orx` period item, as in release 1.0) | `signoff/power_*.toml` on the same routed database |
 | Global routing overflow | none | none | aff7878 |
 | Router violations | 0 | 0 after the first route | aff7878 |
 | Sign-off bench, latency, reduction | 76 cycles, 58,910 | 76 cycles, 58,910 | `signoff run --only design,bench`, 6cf6e8c |
