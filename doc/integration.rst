@@ -136,6 +136,12 @@ layout is the README's "Static IR drop" row.
      - not measured
      - set by the tester's scan clock and pattern
 
+These are release 1.0's figures. The clock gating after it (section Clock
+gating of idle units of the specification) brought the routed database of the
+new design, before its ECO and not yet signed off, to 68.4 mW in the workload
+run, 54.0 mW in the wideband window and 42.2 mW in the narrowband one
+(``runs/power_recovery.rst``). Software sees no difference.
+
 The two ``rate_switch`` windows compare the rates on the same work. Each
 covers 2,500 input samples of the loud part of one segment of
 ``tests/cases/rate_switch.hex``, while the block only streams (the
