@@ -152,7 +152,14 @@ tree, or on ``6_final.odb`` with the extracted ``6_final.spef`` for
 ``check-clock-final``. It times each rate mode at the slow corner with that
 mode's PLL clock alone, as ``doc/implementation.rst`` describes, and exits with
 1 on any miss. ``floorplan_check.tcl`` reads the flow's settings and the placed
-database, and prints ``ok`` or ``MISS`` for each target.
+database, and prints ``ok`` or ``MISS`` for each target. A target that the
+design misses knowingly is listed with its reason in
+``scripts/floorplan_misses.txt`` and printed as ``LISTED``. The check fails on
+an unlisted miss, on a listed key whose target is held again, and on a line of
+the list that it cannot read; each of the three was seen to fail once on a
+copy of the list. The one listed miss is the starting utilization, 53.4%
+against 52%: the outline stays at release 1.0's die while the clock-gated
+RTL has about 6,000 more cells (``runs/power_recovery.rst``).
 
 Results
 -------

@@ -97,7 +97,13 @@ with the unit gates placed for their own registers no placement of the gates
 below them could come early enough. Trial B therefore keeps those registers
 ungated behind their unit gate: synthesis turns their enables into
 multiplexers before ``clockgate`` runs. That leaves 26 synthesis gates in the
-block (93 before) and costs about 6,000 cells.
+block (93 before) and costs about 6,000 cells (143,657 synthesized against
+137,685 with the lower gates). In release 1.0's outline, which the limits
+keep, the starting utilization rises from 52.1% to 53.4%, over the
+specification's 52%. ``scripts/floorplan_check.tcl`` lists that miss, and the
+layout placed and routed without overflow or router violations. Gating the
+lower gates from the core clock with their unit's enable ANDed in, instead
+of below the unit gate, would save the multiplexers; it was not tried.
 
 In trial B the latest clock pins were the memories behind their access gates
 (transmit capture memory 346.5 ps, Gram 334.8 ps, feedback capture

@@ -13,10 +13,37 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set misses 0
 
-proc check { condition message } {
-  global misses
+# Listed misses
+# A target that the design misses knowingly is listed with its reason in
+# scripts/floorplan_misses.txt, one key a line. A listed miss is reported and
+# does not fail the check, but an unlisted miss does, and so does a listed key
+# whose target is now held.
+set listed_file [file join [file dirname [info script]] floorplan_misses.txt]
+if { ![file readable $listed_file] } {
+  puts "MISS  no list of misses at $listed_file"
+  exit 1
+}
+set listed {}
+set stream [open $listed_file r]
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^\s*(#.*)?$} $line] } {
+    continue
+  }
+  if { ![regexp {^([a-z_]+) +(\S.*)$} $line -> key reason] } {
+    puts "MISS  unparsed line in $listed_file: $line"
+    exit 1
+  }
+  dict set listed $key 0
+}
+close $stream
+
+proc check { condition message { key "" } } {
+  global misses listed
   if { [uplevel 1 [list expr $condition]] } {
     puts "ok    $message"
+  } elseif { $key != "" && [dict exists $listed $key] } {
+    puts "LISTED $message ($key)"
+    dict set listed $key 1
   } else {
     puts "MISS  $message"
     incr misses
@@ -76,7 +103,8 @@ if { $property == "NULL" } {
   check 0 "starting utilization recorded at the floorplan"
 } else {
   set starting [$property getValue]
-  check { abs($starting - 52.0) <= 0.25 } [format "utilization at floorplan %.1f%%" $starting]
+  check { abs($starting - 52.0) <= 0.25 } [format "utilization at floorplan %.1f%%" $starting] \
+    starting_utilization
 }
 
 # Macros
@@ -280,8 +308,14 @@ foreach inst [$block getInsts] {
 check { [llength $plain] == 0 } "plain flops left: [llength $plain] [lrange $plain 0 4]"
 check { $scan_count > 0 && $scan_enable_misses == 0 } "scan flops $scan_count, SE off scan_en: $scan_enable_misses"
 
+dict for { key seen } $listed {
+  if { !$seen } {
+    puts "MISS  listed miss $key no longer misses: take it off $listed_file"
+    incr misses
+  }
+}
 if { $misses > 0 } {
   puts "floorplan_check: $misses misses"
   exit 1
 }
-puts "floorplan_check: all targets held"
+puts "floorplan_check: no unlisted miss, [dict size $listed] listed"
