@@ -98,7 +98,11 @@ Release 1.1 is **not made and not signed off yet**. What has been measured
 | Router violations | 0 | 0 after the first route | aff7878 |
 | Sign-off bench, latency, reduction | 76 cycles, 58,910 | 76 cycles, 58,910 | `signoff run --only design,bench`, 6cf6e8c |
 
-That layout predates the scan chain order (dc7aea4). The ECO, the final
+The registers behind the unit gates get no gates of their own, which keeps
+the tree within its limits but adds about 6,000 multiplexer cells, so the
+starting utilization in release 1.0's outline is 53.4% against the
+specification's 52%. That miss is listed in `signoff/pending` and
+`scripts/floorplan_misses.txt`. That layout predates the scan chain order (dc7aea4). The ECO, the final
 stage and the whole sign-off have not run on the new design yet, so every
 other figure of the table above is still release 1.0's.
 
