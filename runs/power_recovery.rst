@@ -251,3 +251,22 @@ narrowband figure is summed from its instance table. The ratio of the two
 windows' cell and memory power is 0.742 (33.8 against 45.6 mW), against
 1 / 1.3563 = 0.737 for the same work at the narrowband period.
 
+ECO on the routed database
+--------------------------
+
+The ECO stage started on the same routed database (trial C's chain order).
+Its first session read the extracted route and repaired it::
+
+    [INFO FLW-0991] Routed: setup 8.0 ps, hold -5.1 ps, 0 slew violations
+    [INFO RSZ-0032] Inserted 101 hold buffers.
+    [INFO FLW-0993] Cells added, resized or moved: 1316
+
+Release 1.0's ECO read +35.3 ps of setup at the same point, so the new design
+starts the ECO with 27 ps less setup margin. The session with the fast corner
+alone then read hold at 7.7 ps, left three Gram address pins between 19.5 and
+21.0 ps because one more buffer would have taken their setup under the 30 ps
+floor, and ended at 9.8 ps. The ECO's second route, the final stage and the
+sign-off had not run to the end when this record was written, so no
+sign-off figure of the new design exists yet. The next full run takes the
+chain order of trial D as well.
+
