@@ -265,8 +265,8 @@ Release 1.0's ECO read +35.3 ps of setup at the same point, so the new design
 starts the ECO with 27 ps less setup margin. The session with the fast corner
 alone then read hold at 7.7 ps, left three Gram address pins between 19.5 and
 21.0 ps because one more buffer would have taken their setup under the 30 ps
-floor, and ended at 9.8 ps. The ECO's second route, the final stage and the
-sign-off had not run to the end when this record was written, so no
-sign-off figure of the new design exists yet. The next full run takes the
+floor, and ended at 9.8 ps. The ECO's second route was stopped in its first
+pass to leave the machine's memory to a CI run, and the final stage and the
+sign-off did not run, so no sign-off figure of the new design exists yet. The next full run takes the
 chain order of trial D as well.
 
