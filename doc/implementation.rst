@@ -552,9 +552,14 @@ ECO
 
 ``flow/eco.tcl`` runs on the routed database before the final stage. It
 extracts the wires, reads them at both corners with both PLL legs clocked, and
-repairs setup under 0 ps, hold under 12 ps and any slew or capacitance over
+repairs setup under 20 ps, hold under 12 ps and any slew or capacitance over
 its limit. The closure run repaired hold to 5 ps, and after the block was
 routed again sign-off read one scan path 5.6 ps slower, hence the 12 ps.
+Release 1.0's sign-off read 16.4 ps less setup slack (+18.9 ps) than its ECO
+had read on the first route (+35.3 ps), while the gated design's first route
+read +8.0 ps in its trial (``runs/power_recovery.rst``), hence the 20 ps of
+setup. Hold repair is allowed to take setup down to 0 ps, as before, so that
+no hold miss is left standing for setup's sake.
 Setup is repaired by sizing and pin swaps only, and hold by buffers. The
 repair reads the extracted wires for every net that it leaves alone, and the
 global route for every net that it adds or changes: with wire-load estimates

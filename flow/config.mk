@@ -116,7 +116,13 @@ export ECO_HOLD_MARGIN = 12
 # SRAM input pins get 22 ps: release 1.0's second route took 9.5 ps of hold
 # from the Gram's write data after the ECO had left it at 12 ps.
 export ECO_MACRO_HOLD_MARGIN = 22
-export ECO_SETUP_MARGIN = 0
+# Setup is sized to 20 ps on the extracted route before the block is routed
+# again: release 1.0's sign-off read 16.4 ps less setup slack (+18.9) than
+# its ECO had read on the first route (+35.3), and the gated design's first
+# route read +8.0 ps in its trial. Hold repair keeps a setup margin of 0, as
+# before, so that no hold miss is left for setup's sake.
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_SETUP_MARGIN = 0
 # The hold session with the fast corner alone (flow/eco_hold.tcl) puts
 # BUFx2 cells in front of failing endpoint pins, at most ECO_HOLD_ROUNDS a
 # pin. Each is charged ECO_HOLD_BUFFER_COST ps of slow-corner setup against

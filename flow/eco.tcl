@@ -44,6 +44,7 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 utl::info FLW 991 [format "Routed: setup %.1f ps, hold %.1f ps, %d slew violations" \
   $setup_slack $hold_slack $slew_violations]
 
@@ -88,7 +89,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 # Setup is mended by sizing and pin swaps only. Rebuffering merges and splits
 # nets inside the global router, which stopped with GRT-0013 in a trial.
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 
 # Endpoints left under the hold margin
 # repair_timing -hold leaves a few endpoints in a round (RSZ-0064): a trial
