@@ -121,8 +121,14 @@ foreach name $hold_pins {
     utl::warn FLW 996 [format "Hold at %s left: setup slack %.1f ps" $name $setup_slack]
     continue
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set location [lmap coordinate [$inst getLocation] { ord::dbu_to_microns $coordinate }]
+  # At the pin, not at the instance's origin, which for an SRAM is its
+  # lower left corner (see flow/eco_hold.tcl)
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    utl::error FLW 978 "Pin $name has no shape to place its hold buffer at"
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
     -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
   incr patched

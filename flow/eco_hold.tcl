@@ -118,8 +118,16 @@ for { set round 1 } { $round <= $rounds } { incr round } {
         $name $slack $setup $setup_after]
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set location [lmap coordinate [$inst getLocation] { ord::dbu_to_microns $coordinate }]
+    # The buffer goes where the pin is. An instance's origin served for a
+    # flop, but an SRAM's origin is its lower left corner, up to 84 um from
+    # the pin: buffers put there doubled the wire to SRAM data pins, and
+    # sign-off read -92 ps of setup at the Gram's write data.
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      utl::error FLW 978 "Pin $name has no shape to place its hold buffer at"
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
       -buffer_name eco_fast_hold_$total -net_name eco_fast_hold_net_$total
     dict set added $name [expr { $count + 1 }]
