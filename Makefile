@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 RUN_TCL = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan global-place place cts grt route eco final check-clock-final cts-trial cts-trial-only ci-flow floorplan-check-global \
+.PHONY: synth floorplan global-place place cts grt route eco slew final check-clock-final cts-trial cts-trial-only ci-flow floorplan-check-global \
   floorplan-check timing-report ci ci-stitched signoff release clean FORCE
 
 synth: $(STAMPS)/constraints.done
@@ -60,6 +60,7 @@ CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_pla
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)
 ECO_INPUTS = cat flow/eco.tcl flow/eco_setup_list.tcl flow/eco_hold.tcl flow/eco_route.tcl; $(call config_section,ECO)
+SLEW_INPUTS = cat flow/eco_slew.tcl
 FINISH_INPUTS = cat flow/final_pre.tcl; $(call config_section,Finishing)
 
 $(eval $(call content_hash,synth,SYNTH_INPUTS))
@@ -70,6 +71,7 @@ $(eval $(call content_hash,cts,CTS_INPUTS))
 $(eval $(call content_hash,grt,GRT_INPUTS))
 $(eval $(call content_hash,route,ROUTE_INPUTS))
 $(eval $(call content_hash,eco,ECO_INPUTS))
+$(eval $(call content_hash,slew,SLEW_INPUTS))
 $(eval $(call content_hash,finish,FINISH_INPUTS))
 
 # Stages
@@ -127,8 +129,18 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) do-5_route.sdc
 	touch $@
 
+# Slew and capacitance read again on the second route and mended by
+# threshold-voltage swaps, which move no wire (flow/eco_slew.tcl). The
+# result becomes 5_route.odb.
+$(STAMPS)/slew.done: $(STAMPS)/eco.done $(STAMPS)/slew.hash
+	rm -f $(RESULTS)/5_6_eco_slew.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
+	test -s $(RESULTS)/5_6_eco_slew.odb
+	cp $(RESULTS)/5_6_eco_slew.odb $(RESULTS)/5_route.odb
+	touch $@
+
 # Metal fill, the final report with its netlist and DEF, then the GDS
-$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/finish.hash
+$(STAMPS)/final.done: $(STAMPS)/slew.done $(STAMPS)/finish.hash
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	touch $@
@@ -137,6 +149,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+slew: $(STAMPS)/slew.done
 final: $(STAMPS)/final.done
 
 cts-trial: $(STAMPS)/cts.done

@@ -38,6 +38,9 @@ Running the flow
      - detailed routing, antenna repair and filler cells
    * - ``make eco``
      - the timing ECO on the routed database (``flow/eco.tcl``)
+   * - ``make slew``
+     - slew and capacitance on the second route, by threshold-voltage swaps
+       (``flow/eco_slew.tcl``)
    * - ``make final``
      - metal fill, the final report, netlist, DEF and SPEF, then the GDS
    * - ``make ci-flow``
@@ -593,6 +596,21 @@ writes ``5_4_eco.odb``, which the final stage takes as the routed database.
 Since the first session's hold view is not the sign-off's, the block always
 goes through the hold session and the second route, even when the first
 session finds nothing to repair.
+
+Both sessions put a hold buffer at the endpoint pin's own location. They
+once used the endpoint instance's origin, which for an SRAM is its lower
+left corner: buffers for Gram write-data pins went up to 60 um from their
+pins, and the sign-off read -92 ps of setup there
+(``runs/gated_full_run.rst``).
+
+The second route can make a net longer than the ECO judged it. ``make slew``
+(``flow/eco_slew.tcl``) then extracts the second route, swaps the driver of
+each net with a pin over a slew or capacitance limit to a faster threshold
+voltage of the same footprint, which moves no wire, and stops the flow if a
+pin is still over its limit. Its result becomes ``5_route.odb``. In the
+gated design's second full run one feed-through net of about 170 um read
+326.3 ps against the 320 ps limit, and its driver's swap from L to SL took
+it to 311.8 ps.
 
 Vt plan
 ~~~~~~~

@@ -137,10 +137,10 @@ layout is the README's "Static IR drop" row.
      - set by the tester's scan clock and pattern
 
 These are release 1.0's figures. The clock gating after it (section Clock
-gating of idle units of the specification) brought the routed database of the
-new design, before its ECO and not yet signed off, to 68.4 mW in the workload
-run, 54.0 mW in the wideband window and 42.2 mW in the narrowband one
-(``runs/power_recovery.rst``). Software sees no difference.
+gating of idle units of the specification) brought the final layout of the
+new design, not yet signed off (one slew miss, ``runs/gated_full_run.rst``),
+to 68.2 mW in the workload run, 53.9 mW in the wideband window and 42.2 mW
+in the narrowband one. Software sees no difference.
 
 The two ``rate_switch`` windows compare the rates on the same work. Each
 covers 2,500 input samples of the loud part of one segment of

@@ -270,3 +270,10 @@ pass to leave the machine's memory to a CI run, and the final stage and the
 sign-off did not run, so no sign-off figure of the new design exists yet. The next full run takes the
 chain order of trial D as well.
 
+
+Full runs
+---------
+
+The gated design was then built from clean clones to GDS and through the
+whole sign-off twice; ``runs/gated_full_run.rst`` records both runs, the
+setup miss of the first and the slew miss of the second.

@@ -124,6 +124,25 @@ without taps.
      - 0
      - 0 router violations
      - 24,197 with macros and taps, as the flow reports it
+   * - gated design, first full run
+     - RTL of 6cf6e8c, flow of 8d7cc0f (chain order, ECO setup sized to 20 ps)
+     - GDS and ``make signoff``: ``SIGNOFF FAIL`` on ``slack``
+     - -92.2
+     - 233 (7 endpoints)
+     - +5.8 ps
+     - 0
+     - 0 router violations in both routes; ``routing`` check 5 of 5
+     - 20,672
+   * - gated design, second start
+     - files of aa0767a (ECO hold buffers at the pin)
+     - GDS and ``make signoff``: ``SIGNOFF FAIL`` on ``electrical`` (one
+       pin 6.3 ps over the slew limit)
+     - +23.0
+     - 0
+     - +6.6 ps
+     - 0
+     - 0 router violations in both routes; ``routing`` check 5 of 5
+     - 20,672
 
 The records of the runs that decided something are:
 
@@ -144,7 +163,9 @@ The records of the runs that decided something are:
   ``SIGNOFF PASS`` with every own check passing.
 * ``runs/power_recovery.rst``, the clock-tree trials of the clock gating and
   the power of its routed database; ``runs/scan_order.rst``, the scan chains
-  stitched along the built tree.
+  stitched along the built tree; ``runs/gated_full_run.rst``, the gated
+  design's full runs to GDS and sign-off, and ``runs/gated_routed.png``, its
+  routed layout.
 * ``runs/release_run.rst``, the release run, which repeated every figure of
   the third closure run and ended in ``SIGNOFF PASS`` under the release
   bars.

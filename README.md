@@ -85,26 +85,41 @@ to G-3 in doc/design_review.rst). The scan chains are stitched again along
 the built clock tree, which took the clock-tree step's hold buffers on
 release 1.0's placement from 7,572 to 3,465.
 
-Release 1.1 is **not made and not signed off yet**. What has been measured
-(`runs/power_recovery.rst`):
+Release 1.1 is **not made and not signed off yet**. The gated design has been
+built from a clean clone to GDS twice and signed off with `make signoff`
+(`runs/gated_full_run.rst`). The first run failed `slack` (-92 ps at the
+Gram's write data, behind ECO hold buffers placed at the memory's corner,
+fixed in aa0767a). The second start, whose layout is built from the files of
+aa0767a, ended in `SIGNOFF FAIL` on one item: one pin 6.3 ps over the
+320 ps slew limit on a feed-through net that the ECO's second route made
+longer. Every other check and every own check passed. The new `make slew`
+stage (`flow/eco_slew.tcl`) swaps that net's driver to SLVT without moving a
+wire; it has not yet run within a full build, and the release run has not
+been made. Figures of the second start:
 
-| Figure | Release 1.0 | Now | Run, commit |
+| Figure | Release 1.0 | Gated design, second start | Run |
 |---|---|---|---|
-| Power, workload run | 94.0 mW | 68.4 mW, routed database before the ECO | `signoff run --only power -D stage=5_3_fillcell`, layout of aff7878 |
-| Insertion, core skew, port spread | 336.4, 49.8, 23.8 ps (same flow, clock-tree step) | 332.2, 53.8, 16.1 ps | `make cts-trial`, aff7878 |
-| Hold buffers after the clock tree | 7,572 | 6,478; 3,686 with the chains stitched along the tree | clock-tree step, aff7878; dc7aea4 |
-| Power, `rate_switch` windows | 87.4 mW wideband, 66.9 mW narrowband | 54.0 mW, 42.2 mW (the narrowband check fails its `clk_orx` period item, as in release 1.0) | `signoff/power_*.toml` on the same routed database |
-| Global routing overflow | none | none | aff7878 |
-| Router violations | 0 | 0 after the first route | aff7878 |
-| Sign-off bench, latency, reduction | 76 cycles, 58,910 | 76 cycles, 58,910 | `signoff run --only design,bench`, 6cf6e8c |
+| Power, workload run, typical corner | 94.0 mW | 68.2 mW (goal at most 84.5) | `make signoff SIGNOFF_FLAGS=--record`, layout of aa0767a |
+| Setup, all modes and corners | +18.9 ps | +23.0 ps | same |
+| Hold, all modes and corners | +2.5 ps | +6.6 ps | same |
+| Slew | pass | one pin at 326.3 ps against 320 ps (fails) | same |
+| Synthesized cells | 137,188 | 143,650 | same |
+| Cell area | 20,648.9 um2 | 20,671.7 um2 | same |
+| Wire length | 675,716 um | 691,515 um | same |
+| Insertion, core skew, port spread | 327.0, 59.7, 23.7 ps | 315.2, 45.6, 14.6 ps | `make check-clock-final`, same run |
+| Power, `rate_switch` windows | 87.4 mW wideband, 66.9 mW narrowband | 53.9 mW, 42.2 mW (the narrowband check fails its `clk_orx` period item, as in release 1.0) | `signoff/power_*.toml --only power` on the same layout |
 
-The registers behind the unit gates get no gates of their own, which keeps
-the tree within its limits but adds about 6,000 multiplexer cells, so the
-starting utilization in release 1.0's outline is 53.4% against the
-specification's 52%. That miss is listed in `signoff/pending` and
-`scripts/floorplan_misses.txt`. That layout predates the scan chain order (dc7aea4). The ECO, the final
-stage and the whole sign-off have not run on the new design yet, so every
-other figure of the table above is still release 1.0's.
+`runs/signoff.csv` holds that run's figures. The registers behind the unit
+gates get no gates of their own, which keeps the tree within its limits but
+adds about 6,000 multiplexer cells, so the starting utilization in release
+1.0's outline is 53.4% against the specification's 52%. That miss is listed
+in `signoff/pending` and `scripts/floorplan_misses.txt`. The table at the
+top of this file is still release 1.0's.
+
+![Routed gated design](runs/gated_routed.png)
+
+The gated design's final layout from the second start, drawn from its GDS by
+`scripts/routed_picture.py` as the picture at the top.
 
 ## Documents
 
@@ -138,7 +153,8 @@ constraint and supply checks, `signoff run --early` on the detailed placement
 with the scan chains stitched as the clock-tree step stitches them, and
 the floorplan check. `make signoff` rebuilds from a clean checkout to GDS
 (synthesis, floorplan, placement, scan stitching, clock tree, global and
-detailed routing, the timing ECO, fill cells, GDS), runs the whole
+detailed routing, the timing ECO, slew repair on its second route by
+threshold-voltage swaps, fill cells, GDS), runs the whole
 `signoff run`, and beside it the project's own checks on the final layout: the
 scan-shift simulation, the four-state and rate-switch clock simulations on RTL
 and final netlist, the clock report, the SLVT share and the floorplan check
@@ -159,7 +175,7 @@ so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make eco`, `make final`, `make cts-trial`,
+`make grt`, `make route`, `make eco`, `make slew`, `make final`, `make cts-trial`,
 `make views` for the hand-off views and `make check-views` to read them back
 (`doc/own_checks.rst`, section Hand-off views), and `make macro-slack` for the
 slack of the SRAM paths. The build goes to `build/`.
