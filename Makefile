@@ -60,7 +60,7 @@ CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_pla
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)
 ECO_INPUTS = cat flow/eco.tcl flow/eco_setup_list.tcl flow/eco_hold.tcl flow/eco_route.tcl; $(call config_section,ECO)
-SLEW_INPUTS = cat flow/eco_slew.tcl
+SLEW_INPUTS = cat flow/eco_slew_extract.tcl flow/eco_slew.tcl
 FINISH_INPUTS = cat flow/final_pre.tcl; $(call config_section,Finishing)
 
 $(eval $(call content_hash,synth,SYNTH_INPUTS))
@@ -131,9 +131,13 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 
 # Slew and capacitance read again on the second route and mended by
 # threshold-voltage swaps, which move no wire (flow/eco_slew.tcl). The
-# result becomes 5_route.odb.
+# wires are extracted in a session that writes no database
+# (flow/eco_slew_extract.tcl). The result becomes 5_route.odb.
 $(STAMPS)/slew.done: $(STAMPS)/eco.done $(STAMPS)/slew.hash
-	rm -f $(RESULTS)/5_6_eco_slew.odb
+	rm -f $(RESULTS)/5_6_eco_slew.odb $(RESULTS)/5_6_eco_slew.spef
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_6_eco_slew_extract
+	test -s $(RESULTS)/5_6_eco_slew.spef
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
 	test -s $(RESULTS)/5_6_eco_slew.odb
 	cp $(RESULTS)/5_6_eco_slew.odb $(RESULTS)/5_route.odb

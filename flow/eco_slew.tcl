@@ -4,19 +4,21 @@
 # then routed again, and a net can come out longer. In the first full run of
 # the gated design one feed-through net ran 170 um (37.4 fF of wire) and its
 # load pin read 326.3 ps at the slow corner against the 320 ps limit, which
-# the sign-off failed. This session extracts the second route, and for each
-# pin over a limit swaps the net's driver to the next faster threshold
+# the sign-off failed. This session reads the extracted second route, and for
+# each pin over a limit swaps the net's driver to the next faster threshold
 # voltage of the same cell (R to L to SL, one footprint, so no wire moves),
 # as often as it takes. Whatever is still over a limit stops the flow.
+#
+# The wires are extracted in a session of their own
+# (flow/eco_slew_extract.tcl), which writes no database: extraction orders
+# each net's wire and drops the detailed router's patch shapes from it, so a
+# database written after it breaks the via enclosure and spacing rules. This
+# session reads the routed database as the ECO wrote it, with that SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_6_eco_slew.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+read_spef $::env(RESULTS_DIR)/5_6_eco_slew.spef
 
 # Pins over a limit, from the checker's own report
 # Each violator line is 'PIN LIMIT VALUE SLACK (VIOLATED)'. Any other line
