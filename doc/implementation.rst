@@ -40,7 +40,7 @@ Running the flow
      - the timing ECO on the routed database (``flow/eco.tcl``)
    * - ``make slew``
      - slew and capacitance on the second route, by threshold-voltage swaps
-       (``flow/eco_slew.tcl``)
+       (``flow/eco_slew_extract.tcl``, then ``flow/eco_slew.tcl``)
    * - ``make final``
      - metal fill, the final report, netlist, DEF and SPEF, then the GDS
    * - ``make ci-flow``
@@ -604,13 +604,24 @@ pins, and the sign-off read -92 ps of setup there
 (``runs/gated_full_run.rst``).
 
 The second route can make a net longer than the ECO judged it. ``make slew``
-(``flow/eco_slew.tcl``) then extracts the second route, swaps the driver of
-each net with a pin over a slew or capacitance limit to a faster threshold
-voltage of the same footprint, which moves no wire, and stops the flow if a
-pin is still over its limit. Its result becomes ``5_route.odb``. In the
-gated design's second full run one feed-through net of about 170 um read
-326.3 ps against the 320 ps limit, and its driver's swap from L to SL took
-it to 311.8 ps.
+then extracts the second route (``flow/eco_slew_extract.tcl``), and
+``flow/eco_slew.tcl`` swaps the driver of each net with a pin over a slew or
+capacitance limit to a faster threshold voltage of the same footprint, which
+moves no wire, and stops the flow if a pin is still over its limit. Its
+result becomes ``5_route.odb``. In the gated design's second full run one
+feed-through net of about 170 um read 326.3 ps against the 320 ps limit, and
+its driver's swap from L to SL took it to 311.8 ps.
+
+The extraction runs in a session of its own that writes only the SPEF.
+OpenRCX orders each net's wire as it extracts it and drops the detailed
+router's patch shapes, which fill a wire end or a via's metal to the
+minimum area and enclosure: a database written after an extraction has lost
+them. The slew stage first did both in one session, and the release
+sign-off of that layout failed ``routing`` (35,404 faults, 25,248 of them
+M2 minimum area), ``drc`` (V1 enclosure by M2 and corner spacing) and
+``lvs`` (``runs/release11_run.rst``, First attempt). The ECO's first
+session extracts too, but removes every signal wire before it writes its
+database, and the block is routed again.
 
 Vt plan
 ~~~~~~~

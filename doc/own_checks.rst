@@ -2,8 +2,8 @@ Typhoon-DPD own checks
 ======================
 
 Most checks of the block are made by the sign-off. Some properties that the
-specification asks for are not measured there, so we check them with short
-scripts of our own: that every control output is known once the reset has
+specification asks for are not measured there, so the project checks them
+with short scripts of its own: that every control output is known once the reset has
 acted, that no phase of the core clock is shorter than 500 ps, that SLVT
 cells are at most 35% of the standard cells, that every scan chain shifts, that
 the clock tree meets its insertion, skew and port-spread limits, and that the
@@ -639,7 +639,7 @@ the same amount. The tree below adds its own difference at each register. This
 happens in every cycle, whether the rate changes or not, and the zero-delay
 check cannot see it.
 
-We therefore read the specification's 500 ps as a property of the switch. In
+The specification's 500 ps is therefore read as a property of the switch. In
 the delayed run, no high phase anywhere in the sequence may be shorter than the
 shortest high phase of the two steady clocks, less 1 ps for rounding, and the
 same holds for low phases. The duty cycle that the registers see in steady

@@ -1,5 +1,183 @@
-Typhoon-DPD release 1.0
-=======================
+Typhoon-DPD release notes
+=========================
+
+Release 1.1 lowers the power of the sign-off's workload run from 94.0 mW to
+68.2 mW at the same function, modes and outline as release 1.0. Release 1.0
+stays buildable from its commit, 91c01ab, and its notes follow those of
+release 1.1 as they were released.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f6d0879. ``make release`` (``make signoff`` with
+``signoff run signoff/typhoon_dpd.toml --release``) on a clean checkout of
+f6d0879 ended in ``SIGNOFF PASS`` under the release bars, with nothing open,
+and every own check passed (``runs/release11_run.rst``). Its build folder was
+carried from the gated design's full runs, each stage kept or run again by
+the content stamps of its inputs, and every stage's inputs are equal at
+f6d0879: synthesis to detailed routing ran on a fresh clone of b066dee with
+an empty build folder, the ECO on aa0767a, and the slew and final stages on
+f6d0879. The figures in ``README.md`` are this run's. The commits after
+f6d0879 add documents and change no file that a flow stage or the sign-off
+reads.
+
+A first attempt on 12c795b failed ``routing``, ``drc`` and ``lvs``: its slew
+stage wrote the routed database after extracting it, and the extraction
+strips the detailed router's patch shapes from every wire. f6d0879 extracts
+in a session that writes no database (``runs/release11_run.rst``, First
+attempt).
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Where
+   * - limits
+     - goal ``power_mw`` at most 84.5 mW (the workload run, typical corner);
+       the top-level bench and its cases are locked as release 1.0 has them
+       and are unchanged
+     - ``signoff/typhoon_dpd.limits.toml``, ``tb/``, ``tests/cases/``
+   * - specification and review
+     - section Clock gating of idle units; review cases G-1 to G-3, made
+       before the RTL
+     - ``doc/spec_clocks.rst``, ``doc/design_review.rst``
+   * - RTL
+     - a clock gate at the root of the capture, correlator and solver
+       clocks, opened by the adaptation state, the unit's busy flag, a core
+       reset or an 80-cycle hold (``rtl/clock_hold.sv``); each SRAM wrapper
+       clocks its macro only on the edges that access it (gain tables: the
+       write clock); ``test_mode`` opens every gate
+     - ``rtl/``
+   * - unit benches
+     - ``tests/unit/gating``: the block against a copy with every gate held
+       open, compared on every output every cycle, closed-gate and
+       unit-state checks, three mutants caught; the other unit benches take
+       the new ports
+     - ``tests/unit/``, ``doc/testbench.rst``
+   * - flow
+     - the registers behind the unit gates get multiplexers, not gates of
+       their own; the clock-tree step keeps each SRAM's access gate one
+       tree level above its pin and places gates below gates in two passes;
+       the scan chains are stitched again in the order of the built tree's
+       leaves; the ECO holds SRAM inputs to 22 ps, sizes setup to 20 ps
+       before its second route and puts each hold buffer at its endpoint
+       pin; a new stage, ``make slew``, swaps the driver of a net over a
+       slew or capacitance limit on the second route to a faster threshold
+       voltage of the same footprint
+     - ``flow/``, ``Makefile``, ``doc/implementation.rst``,
+       ``runs/scan_order.rst``
+   * - own checks
+     - the floorplan check reads a list of misses
+       (``scripts/floorplan_misses.txt``) and fails on an unlisted one;
+       ``scripts/power_table.py`` splits the power check's instance table
+       by unit and class
+     - ``scripts/``, ``doc/own_checks.rst``
+   * - figure record
+     - ``runs/signoff.csv`` holds the gated design's figures
+     - ``runs/``
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - power, workload run, typical corner
+     - 68.2 mW
+     - 94.0 mW
+   * - of it: macros (with the stated 8.4 mW), clock tree
+     - 21.8, 8.6 mW
+     - 38.9, 12.6 mW
+   * - ``rate_switch`` windows, wideband and narrowband
+     - 53.9, 42.2 mW
+     - 87.4, 66.9 mW
+   * - setup, hold, all modes and corners
+     - +23.0, +6.6 ps
+     - +18.9, +2.5 ps
+   * - insertion, core skew, port spread
+     - 315.2, 45.6, 14.6 ps
+     - 327.0, 59.7, 23.7 ps
+   * - static IR drop, worst rail
+     - 0.92%
+     - 1.54%
+   * - synthesized cells, cell area
+     - 143,650, 20,671.7 um2
+     - 137,188, 20,648.9 um2
+   * - starting utilization
+     - 53.4% (listed miss)
+     - 51.98%
+   * - wire length
+     - 691,515 um
+     - 675,716 um
+   * - SLVT share
+     - 4.74%
+     - 4.80%
+
+Building release 1.1 and its views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0, below: ``make release``, then ``make views`` and
+``make check-views``. On the release 1.1 layout the views took about 18
+minutes at two threads and ``make check-views`` passed 9 of 9, with
+``pin_order.csv`` equal to the committed ``doc/pin_order.csv``
+(``runs/release11_run.rst``, Views). The ports, the pin order and the
+register map are release 1.0's.
+
+Open items, misses and checks not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds one row, a project's own (the sign-off does not
+judge it): the starting utilization. Every item of release 1.0's list below
+stands for release 1.1 as well, except that the thin hold margin at the
+SRAM inputs is now +6.6 ps at a scan path, and the mutant survivors, the
+bench's gaps and the own checks' limits are unchanged. Release 1.1's own
+items:
+
+- Starting utilization 53.4% against the specification's 52%, in release
+  1.0's outline, which the limits keep. The registers behind the unit gates
+  get multiplexers in place of gates of their own, about 6,000 cells, so
+  that the tree stays within its insertion and skew limits. Gating them
+  from the core clock with their unit's enable ANDed in, which would save
+  the multiplexers, was not tried. ``signoff/pending``,
+  ``scripts/floorplan_misses.txt``, ``runs/power_recovery.rst``.
+- Hold buffers behind the ``ft_in`` and ``orx_data`` ports, whose minimum
+  input delay of 0 is counted against the propagated clock: 1,048 and 829
+  of the clock-tree step's buffers in the chain-order trial on release
+  1.0's placement (``runs/scan_order.rst``). That budget is a constraint
+  question and was not changed; the count in the release layout was not
+  taken.
+- The slew stage only swaps threshold voltages. If a net over a limit ever
+  needs a buffer after the second route, the stage stops the flow and does
+  not mend it.
+- The ECO's hold sessions charge 25 ps of setup a buffer; a buffer on a long
+  net can cost more (``runs/gated_full_run.rst``, Cause).
+- Release 1.0's power was split by class from its release run, but not by
+  unit from its own layout, since that needs its full route again;
+  ``runs/power_recovery.rst`` compares by class.
+- Narrowband power is summed from the window check's instance table, since
+  that check fails its ``clk_orx`` period item, as in release 1.0, and then
+  gives no figure.
+- The release run's layout was built in starts across commits, each stage
+  kept or run again by the content of its inputs, not in one run from an
+  empty build folder (``runs/release11_run.rst``).
+- The bad-input run of the slew stage (``FLW-0881`` with a 150 ps slew
+  limit) was made on the stage as first written, before its extraction
+  moved to a session of its own; the repair logic it exercised is
+  unchanged.
+
+Release 1.0
+-----------
+
+The rest of this file is release 1.0's notes as released, with their
+headings one level down; where they name the figures of ``README.md``, its
+table's release 1.0 column holds them now.
 
 Release 1.0 is commit 91c01ab. ``make release`` (``make signoff`` with
 ``signoff run signoff/typhoon_dpd.toml --release``) on a fresh clone with an
@@ -24,7 +202,7 @@ and every item that the documents list as a miss, a weakness or a check that
 was not run.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +226,7 @@ What the release holds
        testbench, own checks), ``runs/`` (run records)
 
 Building the release and its views
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing built is committed. From a clean checkout, on a machine with the
 tools that ``README.md`` lists and about 48 GB of memory:
@@ -100,7 +278,7 @@ its pin table equals the committed ``doc/pin_order.csv``
 had passed 9 of 9 as well (``doc/own_checks.rst``, Hand-off view results).
 
 Open items, misses and checks not run
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty. Its last row, for the early run of
 ``make ci``, went when that run moved from the global placement to the
@@ -113,7 +291,7 @@ weaknesses or checks that were not run, each with its reason and where it
 is described.
 
 Function and bench
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 - The top-level bench does not check: the internal core-clock phases across
   a switch or reset (left to the clock checks), FIFO overflow (the bench can
@@ -131,7 +309,7 @@ Function and bench
   specification leaves it out of scope. ``doc/specification.rst``.
 
 Mutants
-~~~~~~~
+^^^^^^^
 
 The sign-off's mutant check passes with five survivors
 (``doc/testbench.rst``, Surviving mutants):
@@ -157,7 +335,7 @@ The sign-off's mutant check passes with five survivors
   proved.
 
 Own checks
-~~~~~~~~~~
+^^^^^^^^^^
 
 - The four-state check runs on the final netlist without delays.
   ``doc/own_checks.rst``, Four-state power-up.
@@ -177,7 +355,7 @@ Own checks
   ``doc/own_checks.rst``.
 
 Timing
-~~~~~~
+^^^^^^
 
 - The specification's 500 ps is read after real cells as: no phase at a
   switch is shorter than the steady clock's. The steady low pulse at the
@@ -200,7 +378,7 @@ Timing
   ``signoff/typhoon_dpd.toml``.
 
 Power
-~~~~~
+^^^^^
 
 - Narrowband power, 66.9 mW, was measured after the release by the
   sign-off's ``power`` check on the release layout over the narrowband part
@@ -213,7 +391,7 @@ Power
   grid.
 
 Layout and sign-off
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 - In the release run ``lock``, ``frozen``, ``antenna``, ``rebuilt``,
   ``levels`` and ``faults`` had nothing to judge (N/A); the sign-off's reason
@@ -238,7 +416,7 @@ Layout and sign-off
   specification's estimate of 50,000; no logic was cut for it.
 
 Scan
-~~~~
+^^^^
 
 - The reset synchronizers and the clock-mux leg chains are not scanned: their
   flops have asynchronous pins and the kit's scan flop has none.

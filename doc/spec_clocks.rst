@@ -214,8 +214,8 @@ Clock gating of idle units
 
 The adaptation engine works for a small part of the time. In the sign-off's
 workload of 113,000 cycles the correlator runs for 58,910 cycles and the
-solver for 16,306, and in ordinary streaming neither runs. We therefore stop
-their clocks while they have no work. Each gate is a ``clock_gate`` at the
+solver for 16,306, and in ordinary streaming neither runs. Their clocks are
+therefore stopped while they have no work. Each gate is a ``clock_gate`` at the
 root of its unit's subtree, and ``test_mode`` opens every one of them, so scan
 shift and capture see a free-running clock.
 

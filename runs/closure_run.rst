@@ -96,8 +96,8 @@ Trunk rule
   routing, as before. The trunk, from the mux's OR3 through the root buffer
   to the first branch point (``core_clk``, ``core_clock_root_net``,
   ``clknet_0_core_clk``), gets a rule of double width and double spacing on
-  M6 and M7. We did not trace how the router turned the tree's rules into the
-  charge of about 200 tracks that it made in the first pass.
+  M6 and M7. How the router turned the tree's rules into the
+  charge of about 200 tracks that it made in the first pass was not traced.
 
 Power grid
   See ``runs/ir_grid.rst``.

@@ -244,5 +244,8 @@ same database with ``set_max_transition 150`` added to its SDC, it swapped
 2,029 cells over three rounds, left 17,990 pins over the limit and stopped
 with ``FLW-0881``, as it should.
 
-The new stage, the final stage and the release sign-off have not run on the
-layout yet.
+The stage then ran within the release 1.1 run (``runs/release11_run.rst``).
+As first written it extracted the wires and wrote its database in one
+session, which stripped the router's patch shapes, and that attempt failed
+``routing``, ``drc`` and ``lvs``; the extraction now runs in a session of
+its own (``flow/eco_slew_extract.tcl``).

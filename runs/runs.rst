@@ -143,6 +143,27 @@ without taps.
      - 0
      - 0 router violations in both routes; ``routing`` check 5 of 5
      - 20,672
+   * - release 1.1, first attempt
+     - second start's layout with the slew stage of 12c795b, which wrote
+       its database after extracting
+     - GDS and ``make release``: ``SIGNOFF FAIL`` on ``routing``, ``drc``
+       and ``lvs`` (the router's patch shapes lost)
+     - +23.0
+     - 0
+     - +6.6 ps
+     - 0
+     - ``routing`` check 35,404 faults (26,795 minimum area)
+     - 20,672
+   * - release 1.1 run
+     - second start's layout with the slew stage of f6d0879 (extraction in
+       a session of its own)
+     - GDS and ``signoff run --release``: ``SIGNOFF PASS``
+     - +23.0
+     - 0
+     - +6.6 ps (a scan path in the correlator, fast corner, every mode)
+     - 0
+     - 0 router violations in both routes; ``routing`` check 5 of 5
+     - 20,672
 
 The records of the runs that decided something are:
 
@@ -169,6 +190,9 @@ The records of the runs that decided something are:
 * ``runs/release_run.rst``, the release run, which repeated every figure of
   the third closure run and ended in ``SIGNOFF PASS`` under the release
   bars.
+* ``runs/release11_run.rst``, the release 1.1 run, which ended in
+  ``SIGNOFF PASS`` under the release bars at 68.2 mW, its first attempt and
+  the power of its layout by unit.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives

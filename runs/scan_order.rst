@@ -2,7 +2,7 @@ Scan chain order on the clock tree
 ==================================
 
 In the release run the clock-tree step's hold repair inserted 7,572 buffers.
-We rebuilt that step on the release placement and found 4,274 of them on the
+That step, rebuilt on the release placement, put 4,274 of them on the
 links from one scan flop's QN to the next flop's SI, which toggle with the data
 in the functional modes. These links are now stitched again once the tree is
 built (``flow/scan_order.tcl``), and the same step inserts 3,465 buffers, 91
@@ -47,7 +47,7 @@ corner, ``clk_nb`` (``clk_wb`` and ``scan_clk`` read the same slack)::
      4.7  217.5   library hold time
          -22.6   slack (VIOLATED)
 
-We timed every link of the placement order after the tree and its own edits,
+Every link of the placement order was timed after the tree and its own edits,
 before repair, with the flow SDC at both corners. Under a copy of
 ``constraints/shift.sdc`` with ``test_mode`` left free (OpenSTA passes no
 clock through a gate whose SE is held at 1) and with only ``scan_clk``
@@ -194,7 +194,7 @@ Newer RTL
 ---------
 
 The newer RTL gates the capture, correlator and solver at their subtree
-roots and puts a gate in front of each SRAM clock pin. We took its
+roots and puts a gate in front of each SRAM clock pin. A session took its
 ``3_place.odb`` and the working copies of ``flow/clock_tree_pre.tcl`` and
 ``flow/clock_tree_post.tcl`` that go with it, built the tree to the same hook
 point and timed the links before repair. The script followed the chains

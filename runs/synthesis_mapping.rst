@@ -23,7 +23,7 @@ From the synthesis statistics (``synth_stat.txt``) of the two runs::
    -noabc       148255 2.22E+04 cells   Chip area 22197.730340
    generic ABC  146471  2.2E+04 cells   Chip area 22019.096180
 
-The generic pass saves 1.2% of the cells here, not 20%. Our datapaths are
+The generic pass saves 1.2% of the cells here, not 20%. The block's datapaths are
 mostly hand-split adders and multipliers whose gates are already close to a
 mapped form, so there is little for the generic pass to merge. The count comes
 from the RTL. The placed design (buffers included) splits into units as

@@ -11,115 +11,91 @@ stopping the stream. It is one flat level, `typhoon_dpd`, in ASAP7 at 1.0 GHz,
 with seven SRAM macros and three modes (wideband, narrowband, scan shift) on one
 layout.
 
-![Routed design](runs/routed.png)
+![Routed design, release 1.1](runs/gated_routed.png)
 
-The routed design, north up, drawn from the GDS by `scripts/routed_picture.py`:
-M2 and M3 light blue, M4 green, M5 orange, M6 red-orange (the wide
-east-west bands are the supply straps), M7 purple, M8 and M9 straps hollow.
-The blank areas are the seven SRAM macros, whose GDS the kit leaves empty.
-`runs/placed.png` shows the placement by unit.
+The routed design of release 1.1, north up, drawn from the release GDS by
+`scripts/routed_picture.py`: M2 and M3 light blue, M4 green, M5 orange, M6
+red-orange (the wide east-west bands are the supply straps), M7 purple, M8
+and M9 straps hollow. The blank areas are the seven SRAM macros, whose GDS
+the kit leaves empty. `runs/routed.png` is release 1.0's, and
+`runs/placed.png` shows a placement by unit.
 
-Release 1.0 is **signed off**: `make release` (`make signoff` with the
-sign-off's release bars) on a fresh clone with an empty build folder ended in
-`SIGNOFF PASS` under `--release` (28 checks passed, none open; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults) and every
-own check of the project passed. That is the release run
-(`runs/release_run.rst`). It ran in two starts in one build folder, keyed to
-the content of each stage's inputs: its layout was built from the files of
-26f6638 and its sign-off and own checks read 91c01ab, whose changes after
-26f6638 touch no file that a flow stage reads. Every design figure that it shares
-with the third closure run (`runs/third_closure_run.rst`), the first run to
-`SIGNOFF PASS`, came out equal, and the picture above, drawn from the
-release GDS, is byte for byte that run's. The run covers the wideband,
-narrowband and shift modes at the slow, typical and fast corners on one
-routed database. The `lock` check had nothing to compare in the run's own
-folder and was run on its own in the repository. `doc/release_notes.rst`
-names the release commit, the views and every open item. Open, with their
-reasons there: five survivors of the sign-off's mutant check (four proved
-to change no output, one caught only by a unit bench), a
-unit-level listed miss in the register handshake that the bridge covers in
-the block, a hold margin of 2.5 ps at the SRAM inputs, and a narrowband power
-measured by a power check that failed its `clk_orx` period item.
-`runs/signoff.csv` was renewed from the release layout by a `--record` run,
-which also ended in `SIGNOFF PASS` (`runs/release_run.rst`, Record). The design is
-flat, so there is one level, and its timing is flat timing. The figures
-below name the run that made them (see `runs/runs.rst`) and the commit that
-the run read. The release run's layout was built from the files of 26f6638.
+Release 1.1 is **signed off**: `make release` (`make signoff` with the
+sign-off's release bars) on a clean checkout of f6d0879 ended in
+`SIGNOFF PASS` under `--release` (28 checks passed, none open; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults) and every own
+check of the project passed. That is the release run
+(`runs/release11_run.rst`). Its build folder was carried from the gated
+design's full runs, each stage kept or run again by the content of its
+inputs: synthesis to detailed routing on a fresh clone of b066dee with an
+empty build folder, the ECO on aa0767a, and the slew and final stages and
+the sign-off on f6d0879; every stage's inputs are equal at f6d0879. A first
+attempt on 12c795b failed `routing`, `drc` and `lvs`, because its slew stage
+wrote the database after an extraction, which strips the router's patch
+shapes; f6d0879 fixes that (`runs/release11_run.rst`, First attempt).
+`doc/release_notes.rst` names what changed from release 1.0 and every open
+item. The design is flat, so there is one level, and its timing is flat
+timing. The figures below name the run that made them (see `runs/runs.rst`)
+and the commit that it read.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | sign-off bench, release run, 91c01ab |
-| Throughput | 1 sample per cycle | 1.000 | sign-off bench `workload`, release run, 91c01ab |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | sign-off bench `workload`, release run, 91c01ab |
-| Solve | reported | 16,306 cycles | sign-off bench `workload`, release run, 91c01ab |
-| Cells | estimated at about 50,000; limit 275,000 | 137,188 synthesized (129,142 as the `size` check counts them against the limit) | release run, 91c01ab |
-| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | `signoff run` goals, release run, 91c01ab |
-| Setup, all modes and corners, extracted | not negative | +18.9 ps (wideband, slow corner, `u_correlator.u_select.first` to `u_correlator.b_sum[15]`) | `signoff run --release`, release run, 91c01ab |
-| Hold, all modes and corners, extracted | not negative | +2.5 ps (every mode, fast corner, `correlator_gram_wdata[84]` to the Gram memory) | `signoff run --release`, release run, 91c01ab |
-| Slew, capacitance | within Liberty and SDC limits | pass | `signoff run --release`, release run, 91c01ab |
-| Insertion from either PLL pin | at most 350 ps | 327.0 ps from `clk_wb`, 328.1 ps from `clk_nb` | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, release run, 91c01ab |
-| Core skew | at most 80 ps | 59.7 ps | same, 91c01ab |
-| Port registers from their mean | within 30 ps | 23.7 ps | same, 91c01ab |
-| SLVT share | at most 35% of cells | 4.80% | `make check-slvt` on `6_final.odb`, release run, 91c01ab |
-| Starting utilization, aspect | 52%, 1.25 | 51.98%, 1.249 (core 181.764 x 227.070 um) | floorplan of the release run, 91c01ab |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.516 / 0.484 ns at the slow corner) | `make check-clock-phases`, `make check-clock-phases-sdf`, release run, 91c01ab |
-| Static IR drop | at most 3% per rail | 1.47% VDD, 1.54% VSS (10.8 mV), worst at gain table 3 | `signoff run --release`, release run, 91c01ab |
-| Power, workload run | reported | 94.0 mW (wideband, typical corner; 38.9 mW of it in the macros, 12.6 mW in the clock tree) | `signoff run --release`, release run, 91c01ab |
-| Power, narrowband | reported | 66.9 mW over 2,500 samples of the `rate_switch` run's narrowband segment, against 87.4 mW for the same work in wideband; the check failed one item, the `clk_orx` period, which it reads over the whole run and not the window (`runs/mode_power.rst`) | `signoff run signoff/power_narrowband.toml --only power` on the release layout, d430e73 |
-| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | `signoff run --release`, release run, 91c01ab |
+Release 1.1 draws **68.2 mW** in the sign-off's workload run, against
+94.0 mW in release 1.0 and the limits' goal of at most 84.5 mW, at the same
+function, modes and outline. Release 1.0 (91c01ab) stays signed off and
+buildable from its commit (`runs/release_run.rst`).
+
+| Target | Specification | Release 1.1 | Release 1.0 | Run, commit |
+|---|---|---|---|---|
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | sign-off bench, release 1.1 run, f6d0879 |
+| Throughput | 1 sample per cycle | 1.000 | 1.000 | sign-off bench `workload`, same |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | sign-off bench `workload`, same |
+| Solve | reported | 16,306 cycles | 16,306 | sign-off bench `workload`, same |
+| Power, workload run | reported; goal at most 84.5 mW | 68.2 mW (wideband, typical corner; 21.8 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.6 mW in the clock tree) | 94.0 mW (38.9 macros, 12.6 clock tree) | `signoff run --release`, release 1.1 run, f6d0879 |
+| Power, `rate_switch` windows | reported | 53.9 mW wideband, 42.2 mW narrowband (the narrowband check failed its `clk_orx` period item, as in release 1.0; `runs/mode_power.rst`) | 87.4, 66.9 mW | `signoff run signoff/power_*.toml --only power` on the release 1.1 layout, f6d0879 |
+| Cells | estimated at about 50,000; limit 275,000 | 143,650 synthesized (134,719 as the `size` check counts them against the limit) | 137,188 (129,142) | release 1.1 run, f6d0879 |
+| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | `signoff run` goals, same |
+| Setup, all modes and corners, extracted | not negative | +23.0 ps (wideband, slow corner, `u_orx_fifo.read_pointer[1]` to `u_orx_fifo.sample_i[9]`) | +18.9 ps | `signoff run --release`, same |
+| Hold, all modes and corners, extracted | not negative | +6.6 ps (every mode, fast corner, a scan path in `u_correlator`) | +2.5 ps | same |
+| Slew, capacitance | within Liberty and SDC limits | pass (worst slew 311.8 ps against 320 ps) | pass | same |
+| Insertion from either PLL pin | at most 350 ps | 315.2 ps from `clk_wb`, 316.4 ps from `clk_nb` | 327.0, 328.1 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
+| Core skew | at most 80 ps | 45.6 ps | 59.7 ps | same |
+| Port registers from their mean | within 30 ps | 14.6 ps | 23.7 ps | same |
+| SLVT share | at most 35% of cells | 4.74% | 4.80% | `make check-slvt` on `6_final.odb`, same |
+| Starting utilization, aspect | 52%, 1.25 | **53.4%** (listed miss), 1.249 (core 181.764 x 227.070 um) | 51.98%, 1.249 | floorplan check, same |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.515 / 0.485 ns at the slow corner) | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
+| Static IR drop | at most 3% per rail | 0.88% VDD, 0.92% VSS (6.46 mV), worst at gain table 3 | 1.47%, 1.54% | `signoff run --release`, same |
+| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | clean | same |
+
+The starting utilization misses the specification's 52%: the outline stays
+at release 1.0's die, as the limits ask, while the gated RTL has about
+6,000 more cells (the registers behind the unit gates get multiplexers in
+place of gates of their own, which keeps the clock tree within its limits).
+The miss is listed in `signoff/pending` and `scripts/floorplan_misses.txt`;
+the layout placed and routed without overflow or router violations.
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
-setting nearest it, the RTL synthesizes to about 137,200 cells
-(`runs/synthesis_mapping.rst`), and no logic was cut or added to meet the
+setting nearest it, the RTL synthesizes to about 137,200 cells before the
+clock gating and 143,650 with it (`runs/synthesis_mapping.rst`,
+`runs/power_recovery.rst`), and no logic was cut or added to meet the
 estimate.
 
-## Power recovery towards release 1.1
+## Release 1.1: power
 
-The limits now hold the workload run's power to at most 84.5 mW (release
-1.0: 94.0 mW) at the same function, modes and outline. The block now stops
-the clocks of the capture, correlator and solver while they have no work and
-clocks each SRAM only on the edges that access it (the gain tables' write
-clocks, the capture and Gram memories), with `test_mode` opening every gate
-(doc/spec_clocks.rst, section Clock gating of idle units; review cases G-1
-to G-3 in doc/design_review.rst). The scan chains are stitched again along
-the built clock tree, which took the clock-tree step's hold buffers on
-release 1.0's placement from 7,572 to 3,465.
-
-Release 1.1 is **not made and not signed off yet**. The gated design has been
-built from a clean clone to GDS twice and signed off with `make signoff`
-(`runs/gated_full_run.rst`). The first run failed `slack` (-92 ps at the
-Gram's write data, behind ECO hold buffers placed at the memory's corner,
-fixed in aa0767a). The second start, whose layout is built from the files of
-aa0767a, ended in `SIGNOFF FAIL` on one item: one pin 6.3 ps over the
-320 ps slew limit on a feed-through net that the ECO's second route made
-longer. Every other check and every own check passed. The new `make slew`
-stage (`flow/eco_slew.tcl`) swaps that net's driver to SLVT without moving a
-wire; it has not yet run within a full build, and the release run has not
-been made. Figures of the second start:
-
-| Figure | Release 1.0 | Gated design, second start | Run |
-|---|---|---|---|
-| Power, workload run, typical corner | 94.0 mW | 68.2 mW (goal at most 84.5) | `make signoff SIGNOFF_FLAGS=--record`, layout of aa0767a |
-| Setup, all modes and corners | +18.9 ps | +23.0 ps | same |
-| Hold, all modes and corners | +2.5 ps | +6.6 ps | same |
-| Slew | pass | one pin at 326.3 ps against 320 ps (fails) | same |
-| Synthesized cells | 137,188 | 143,650 | same |
-| Cell area | 20,648.9 um2 | 20,671.7 um2 | same |
-| Wire length | 675,716 um | 691,515 um | same |
-| Insertion, core skew, port spread | 327.0, 59.7, 23.7 ps | 315.2, 45.6, 14.6 ps | `make check-clock-final`, same run |
-| Power, `rate_switch` windows | 87.4 mW wideband, 66.9 mW narrowband | 53.9 mW, 42.2 mW (the narrowband check fails its `clk_orx` period item, as in release 1.0) | `signoff/power_*.toml --only power` on the same layout |
-
-`runs/signoff.csv` holds that run's figures. The registers behind the unit
-gates get no gates of their own, which keeps the tree within its limits but
-adds about 6,000 multiplexer cells, so the starting utilization in release
-1.0's outline is 53.4% against the specification's 52%. That miss is listed
-in `signoff/pending` and `scripts/floorplan_misses.txt`. The table at the
-top of this file is still release 1.0's.
-
-![Routed gated design](runs/gated_routed.png)
-
-The gated design's final layout from the second start, drawn from its GDS by
-`scripts/routed_picture.py` as the picture at the top.
+The block stops the clocks of the capture, correlator and solver while
+they have no work and clocks each SRAM only on the edges that access it
+(the gain tables' write clocks, the capture and Gram memories), with
+`test_mode` opening every gate (doc/spec_clocks.rst, section Clock gating
+of idle units; review cases G-1 to G-3 in doc/design_review.rst). Ports and
+registers behave as in release 1.0: the sign-off bench passes unchanged, and
+`tests/unit/gating` compares the block against a copy with every gate held
+open. The scan chains are stitched again along the built clock tree, which
+took the clock-tree step's hold buffers on release 1.0's placement from
+7,572 to 3,465 (`runs/scan_order.rst`); the release's chains carry 15 to 33
+buffers each, port buffers included. In the flow,
+the ECO puts each hold buffer at its endpoint pin, sizes setup to 20 ps
+before its second route, and a slew stage mends the second route by
+threshold-voltage swaps. `runs/power_recovery.rst` gives the power by
+class and unit and the clock-tree trials that chose the gating;
+`runs/gated_full_run.rst` the two full runs before the release.
 
 ## Documents
 
@@ -132,7 +108,7 @@ The gated design's final layout from the second start, drawn from its GDS by
 | `doc/implementation.rst` | flow, floorplan, power grid, Vt and clock plan |
 | `doc/integration.rst` | what the chain around the block provides, and the software sequence |
 | `doc/own_checks.rst` | the project's own checks, the hand-off views and their read-back checks |
-| `doc/release_notes.rst` | release 1.0: what it carries, how to build it and its views, open items |
+| `doc/release_notes.rst` | releases 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -170,7 +146,11 @@ and was run again, and the whole `signoff run` 70 minutes more, with its
 beside the sign-off, and they ended within its time. On the machine of the
 release run, each route of the same database took about 1 hour 55 minutes,
 the stages about 6 hours 45 minutes and `signoff run --release` 1 hour 53 minutes
-beside a CI run and the views (`runs/release_run.rst`). Each stage is keyed to the content of its inputs,
+beside a CI run and the views (`runs/release_run.rst`). For release 1.1,
+detailed routing took 54 minutes (peak 43.5 GB), the ECO about 75 minutes
+with its second route, the slew and final stages 11 minutes, and
+`signoff run --release` 64 minutes beside the own checks and the views
+(`runs/gated_full_run.rst`, `runs/release11_run.rst`). Each stage is keyed to the content of its inputs,
 so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
