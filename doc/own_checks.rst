@@ -322,7 +322,11 @@ Scan shift results
 On the final netlist ``6_final.v`` of the release run the check passed:
 16 chains, 18,220 flops, no bit wrong or unknown over 2,520 shift cycles,
 after 1,860 s of simulation on a loaded machine (``runs/release_run.rst``),
-as it had on the third closure run's (1,368 s). The rest of this section is the
+as it had on the third closure run's (1,368 s). On release 1.1's final
+netlist, with the chains stitched along the built tree, it passed as well:
+16 chains, 18,241 flops, no bit wrong or unknown over 2,524 shift cycles
+(1,681 s of simulation), with 15 to 33 buffers a chain, port buffers
+included (``runs/release11_run.rst``). The rest of this section is the
 first run of the check, made before any final netlist existed.
 
 That first run was on ``4_cts.odb`` written out
@@ -515,6 +519,11 @@ their gates). A missing list fails the check.
 
 Hand-off view results
 ~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.1's ``6_final.odb`` the views were built in about 18 minutes at
+2 threads beside the release sign-off, and ``check-views`` passed 9 of 9,
+with 19 constant outputs in each functional model (``runs/release11_run.rst``,
+Views). The paragraphs below are the earlier runs'.
 
 On the second closure run's ``6_final.odb`` all views were built in 21 min 42 s
 at 2 threads. The first ``check-views`` failed 4 of 9: every ``scan_out``

@@ -277,3 +277,13 @@ Full runs
 The gated design was then built from clean clones to GDS and through the
 whole sign-off twice; ``runs/gated_full_run.rst`` records both runs, the
 setup miss of the first and the slew miss of the second.
+
+Release run
+-----------
+
+The release 1.1 run (``runs/release11_run.rst``) signed the gated design off
+at 68.2 mW, with the same split by unit from its own power check: 13.9 mW in
+``u_dpd`` with its gain tables, 19.0 mW of combinational cells and
+top-level registers, 8.6 mW of clock tree, 4.2 mW in the correlator, 1.8 mW
+in the capture with its memories, 1.1 mW in the solver and 0.36 mW in the
+Gram memory.
