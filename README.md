@@ -41,7 +41,9 @@ and the commit that it read.
 Release 1.1 draws **68.2 mW** in the sign-off's workload run, against
 94.0 mW in release 1.0 and the limits' goal of at most 84.5 mW, at the same
 function, modes and outline. Release 1.0 (91c01ab) stays signed off and
-buildable from its commit (`runs/release_run.rst`).
+buildable from its commit; the release 1.0 column below is from its release
+run (`runs/release_run.rst`), and the run column names the release 1.1
+run.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run, commit |
 |---|---|---|---|---|
