@@ -166,7 +166,10 @@ items:
   gives no figure.
 - The release run's layout was built in starts across commits, each stage
   kept or run again by the content of its inputs, not in one run from an
-  empty build folder (``runs/release11_run.rst``).
+  empty build folder. A rebuild from an empty build folder gave byte-equal
+  databases from the floorplan to detailed routing, and was stopped before
+  the ECO, slew and final stages (``runs/release11_run.rst``, Rebuild from
+  an empty build folder).
 - The bad-input run of the slew stage (``FLW-0881`` with a 150 ps slew
   limit) was made on the stage as first written, before its extraction
   moved to a session of its own; the repair logic it exercised is

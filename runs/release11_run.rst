@@ -356,6 +356,48 @@ release layout:
        the check failed its ``period/clk_orx`` item as in release 1.0
      - 66.9
 
+Rebuild from an empty build folder
+----------------------------------
+
+To see that the release layout does not depend on the starts it was built
+in, a fresh clone of 12c795b with an empty build folder ran ``make release``
+from synthesis. It was moved to f6d0879 during global routing, which
+changes no input of a stage before the slew stage, and was stopped twice:
+once then, and once in detailed routing to leave the machine's memory to
+the release sign-off; each time it went on from the stage it had not
+finished. It was stopped for good after detailed routing, to leave the
+memory to a CI run, so its ECO, slew and final stages did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Against the release layout
+   * - synthesis
+     - 5 min 53 s in Yosys
+     - ``1_2_yosys.v`` differs only in the source paths of its attributes,
+       which name the clone's folder
+   * - floorplan, placement
+     - 10 min
+     - ``2_floorplan.odb``, ``3_place.odb`` byte for byte equal
+   * - scan stitching, clock tree and repair
+     - 10 min 38 s
+     - ``4_cts.odb`` byte for byte equal
+   * - global routing and repair
+     - 11 min 50 s
+     - ``5_1_grt.odb`` byte for byte equal
+   * - detailed routing, then fill cells
+     - 55 min 45 s, peak 43.6 GB at 8 threads
+     - ``5_2_route.odb``, ``5_3_fillcell.odb`` byte for byte equal
+
+The release layout's stages up to detailed routing, built in the first
+full run on b066dee, are therefore those that an empty build folder gives
+at f6d0879. The ECO, slew and final stages were not rebuilt this way; the
+ECO's first session did give the same figures in both runs of
+``runs/gated_full_run.rst`` on this routed database, before their hold
+sessions, which differ by design (aa0767a), went apart.
+
 Record
 ------
 
