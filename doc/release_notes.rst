@@ -170,10 +170,6 @@ items:
   databases from the floorplan to detailed routing, and was stopped before
   the ECO, slew and final stages (``runs/release11_run.rst``, Rebuild from
   an empty build folder).
-- The bad-input run of the slew stage (``FLW-0881`` with a 150 ps slew
-  limit) was made on the stage as first written, before its extraction
-  moved to a session of its own; the repair logic it exercised is
-  unchanged.
 
 Release 1.0
 -----------

@@ -60,7 +60,11 @@ f6d0879 moves the extraction into a session of its own
 again, the stage swapped the same driver (``place14670``,
 ``BUFx3_ASAP7_75t_L`` to ``_SL``) and found nothing left over a limit, in
 about 3 minutes; its database is the size of ``5_4_eco.odb``, and the final
-DEF holds all 238,005 patches. The final stage took 8 minutes. The own
+DEF holds all 238,005 patches. The final stage took 8 minutes. On the bad
+input of ``runs/gated_full_run.rst`` (the same ``5_4_eco.odb`` with
+``set_max_transition 150`` added to its SDC), the two sessions stopped as
+the stage did before: 2,029 swaps over three rounds, 17,990 pins left,
+``FLW-0881``, and no database written. The own
 checks of the first attempt, which read the netlist and the extracted
 wires, all passed; they ran again in the release sign-off below.
 
