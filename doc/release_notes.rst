@@ -18,8 +18,10 @@ the content stamps of its inputs, and every stage's inputs are equal at
 f6d0879: synthesis to detailed routing ran on a fresh clone of b066dee with
 an empty build folder, the ECO on aa0767a, and the slew and final stages on
 f6d0879. The figures in ``README.md`` are this run's. The commits after
-f6d0879 add documents and change no file that a flow stage or the sign-off
-reads.
+f6d0879 change documents only, and no file that a flow stage reads; a dry
+run of ``.ci/run`` (``make ci``, whose sign-off part runs ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants``) passed on a fresh
+clone of 9af6d14 with an empty home folder, in 39 minutes.
 
 A first attempt on 12c795b failed ``routing``, ``drc`` and ``lvs``: its slew
 stage wrote the routed database after extracting it, and the extraction
