@@ -21,7 +21,9 @@ f6d0879. The figures in ``README.md`` are this run's. The commits after
 f6d0879 change documents only, and no file that a flow stage reads; a dry
 run of ``.ci/run`` (``make ci``, whose sign-off part runs ``lock``,
 ``design``, ``bench``, ``coverage`` and ``mutants``) passed on a fresh
-clone of 9af6d14 with an empty home folder, in 39 minutes.
+clone of 9af6d14 with an empty home folder, in 39 minutes (its ``lock``
+check had no locked copy beside the clone to compare; in the repository
+``signoff run --only lock`` passed).
 
 A first attempt on 12c795b failed ``routing``, ``drc`` and ``lvs``: its slew
 stage wrote the routed database after extracting it, and the extraction
