@@ -170,10 +170,10 @@ items:
   gives no figure.
 - The release run's layout was built in starts across commits, each stage
   kept or run again by the content of its inputs, not in one run from an
-  empty build folder. A rebuild from an empty build folder gave byte-equal
-  databases from the floorplan to detailed routing, and was stopped before
-  the ECO, slew and final stages (``runs/release11_run.rst``, Rebuild from
-  an empty build folder).
+  empty build folder. A rebuild from an empty build folder at the same
+  files gave a byte-equal final database, DEF and netlist, but was not
+  signed off itself (``runs/release11_run.rst``, Rebuild from an empty
+  build folder).
 
 Release 1.0
 -----------

@@ -366,11 +366,12 @@ Rebuild from an empty build folder
 To see that the release layout does not depend on the starts it was built
 in, a fresh clone of 12c795b with an empty build folder ran ``make release``
 from synthesis. It was moved to f6d0879 during global routing, which
-changes no input of a stage before the slew stage, and was stopped twice:
-once then, and once in detailed routing to leave the machine's memory to
-the release sign-off; each time it went on from the stage it had not
-finished. It was stopped for good after detailed routing, to leave the
-memory to a CI run, so its ECO, slew and final stages did not run.
+changes no input of a stage before the slew stage, and was stopped three
+times to leave the machine's memory to other runs: in global routing, in
+detailed routing (beside the release sign-off) and after detailed routing
+(beside a CI run). Each time it went on, with ``make final``, from the stage
+it had not finished; the documents-only commits up to e74b226 came in
+before the ECO stage. It was not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -394,13 +395,27 @@ memory to a CI run, so its ECO, slew and final stages did not run.
    * - detailed routing, then fill cells
      - 55 min 45 s, peak 43.6 GB at 8 threads
      - ``5_2_route.odb``, ``5_3_fillcell.odb`` byte for byte equal
+   * - ECO, three sessions
+     - 84 min (65 min in the second route; the first 20 minutes beside a CI
+       run)
+     - the same first session (setup +9.8 ps, hold -5.0 ps before; 24 hold
+       buffers; 420 cells added, resized or moved); ``5_4_eco.odb`` after
+       the second route byte for byte equal. The databases between its
+       sessions, which carry extracted parasitics, are not byte-equal
+   * - slew
+     - 3 min
+     - the same swap (``place14670`` to ``BUFx3_ASAP7_75t_SL``);
+       ``5_6_eco_slew.odb`` byte for byte equal
+   * - final
+     - 6 min
+     - ``6_final.odb``, ``6_final.def`` and ``6_final.v`` byte for byte
+       equal; ``6_final.spef`` equal but for its date line; ``6_final.gds``
+       equal record for record but for the dates of the library and its
+       204 structures (``BGNLIB``, ``BGNSTR``), and its picture byte for
+       byte ``runs/gated_routed.png``
 
-The release layout's stages up to detailed routing, built in the first
-full run on b066dee, are therefore those that an empty build folder gives
-at f6d0879. The ECO, slew and final stages were not rebuilt this way; the
-ECO's first session did give the same figures in both runs of
-``runs/gated_full_run.rst`` on this routed database, before their hold
-sessions, which differ by design (aa0767a), went apart.
+The release layout, built in starts, is therefore the layout that an
+empty build folder gives at f6d0879.
 
 Record
 ------

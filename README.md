@@ -29,7 +29,9 @@ check of the project passed. That is the release run
 design's full runs, each stage kept or run again by the content of its
 inputs: synthesis to detailed routing on a fresh clone of b066dee with an
 empty build folder, the ECO on aa0767a, and the slew and final stages and
-the sign-off on f6d0879; every stage's inputs are equal at f6d0879. A first
+the sign-off on f6d0879; every stage's inputs are equal at f6d0879, and a
+rebuild from an empty build folder at those files gave a byte-equal final
+database, DEF and netlist. A first
 attempt on 12c795b failed `routing`, `drc` and `lvs`, because its slew stage
 wrote the database after an extraction, which strips the router's patch
 shapes; f6d0879 fixes that (`runs/release11_run.rst`, First attempt).
