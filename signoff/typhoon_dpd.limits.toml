@@ -116,8 +116,9 @@ max = 70000
 figure = "die_area_um2"
 max = 43100
 
-# Power recovery after release 1.0: the workload run at most 84.5 mW, 10%
-# under the 94.03 mW of release 1.0, at the same function, modes and outline.
+# Power of the workload run, kept at release 1.1's level while the area is
+# recovered: its 68.2 mW with room for the layout to move, at the same
+# function, modes and outline (release 1.0 drew 94.03 mW).
 [[goal]]
 figure = "power_mw"
-max = 84.5
+max = 70.0
