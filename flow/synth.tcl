@@ -39,21 +39,78 @@ yosys rename -wire t:*DFF*
 set existing_gates [tee -q -s result.string select -list t:ICG*]
 
 # Registers behind a unit gate
-# The capture, correlator and solver are gated at the root of their clock, so
-# their registers get no second gate: their enables become multiplexers before
-# clockgate runs. A gate below the unit gate left those
-# registers a gate and its buffers behind the rest of the tree (110 ps in the
-# first trial), and each unit is idle most of the time anyway.
-foreach gate {u_capture_clock.u_icg u_correlator_clock.u_icg u_solver_clock.u_icg} {
+# The capture, correlator and solver are gated at the root of their clock.
+# Their registers that share an enable of their own with seven others or more
+# are clocked from the root instead, with the unit gate's enable ANDed into
+# theirs, so that clockgate gives each such group a gate of its own beside the
+# unit gate. Gates below a unit gate left their registers a gate and its
+# buffers behind the rest of the tree (415 ps of insertion in the first
+# trial). Smaller groups keep their multiplexers behind the unit gate, since
+# every gate hung on the tree loads it.
+set unit_gates {u_capture_clock.u_icg u_correlator_clock.u_icg u_solver_clock.u_icg}
+set unit_selection [concat [lmap gate $unit_gates { string cat c:$gate }] \
+  [lrepeat [expr { [llength $unit_gates] - 1 }] %u] {%co:+[GCLK] %co:+[C,CLK] t:$_*DFF* %i}]
+foreach gate $unit_gates {
   set count [tee -q -s result.string select -count c:$gate %co:+\[GCLK\] %co:+\[C,CLK\] t:\$_*DFF* %i]
   if { ![regexp {(\d+) objects} $count -> count] || $count == 0 } {
     error "No registers found behind the unit gate $gate"
   }
-  puts "Registers behind $gate: $count"
+  set registers_behind($gate) $count
 }
-yosys select -set unit_flops c:u_capture_clock.u_icg c:u_correlator_clock.u_icg c:u_solver_clock.u_icg \
-  %u %u %co:+\[GCLK\] %co:+\[C,CLK\] t:\$_*DFF* %i
+set units $::env(RESULTS_DIR)/1_1_yosys_units
+set move_script [file join [file dirname [info script]] unit_gate_enables.py]
+set gate_options [concat {*}[lmap gate $unit_gates { list --gate $gate }]]
+write_rtlil $units.rtlil
+set move_log [exec -- $::env(PYTHON_EXE) $move_script --top $::env(DESIGN_NAME) {*}$gate_options \
+  --min-group 8 $units.rtlil ${units}_moved.rtlil]
+puts $move_log
+foreach gate $unit_gates {
+  if { ![regexp "$gate: (\\d+) registers" $move_log -> seen] || $seen != $registers_behind($gate) } {
+    error "Registers behind $gate: Yosys counts $registers_behind($gate), the move saw [expr { [info exists seen] ? $seen : 0 }]"
+  }
+  unset seen
+}
+
+# Multiplexers for the rest
+yosys select -set unit_flops {*}$unit_selection
 dffunmap -ce-only @unit_flops
+write_rtlil ${units}_muxed.rtlil
+design -reset
+read_rtlil ${units}_moved.rtlil
+hierarchy -top $::env(DESIGN_NAME)
+yosys select -set unit_flops {*}$unit_selection
+dffunmap -ce-only @unit_flops
+write_rtlil ${units}_gated.rtlil
+
+# Equivalence of the move
+# The netlist with multiplexers only and the new one are each folded onto the
+# root clock, every unit gate into its registers' enables, and must prove
+# equal register by register.
+foreach name { muxed gated } {
+  exec -- $::env(PYTHON_EXE) $move_script --fold --top $::env(DESIGN_NAME) {*}$gate_options \
+    ${units}_$name.rtlil ${units}_${name}_folded.rtlil
+}
+design -reset
+read_rtlil ${units}_muxed_folded.rtlil
+yosys rename $::env(DESIGN_NAME) gold
+read_rtlil -overwrite ${units}_gated_folded.rtlil
+yosys rename $::env(DESIGN_NAME) gate
+async2sync gold gate
+dffunmap gold gate
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_struct
+tee -q -o $::env(REPORTS_DIR)/unit_gate_equiv.txt equiv_simple -seq 1
+set status [tee -q -s result.string equiv_status]
+if { ![regexp {Of those cells (\d+) are proven and (\d+) are unproven} $status -> proven unproven] \
+  || $proven == 0 || $unproven != 0 } {
+  error "Moved unit registers not proven equal: $status"
+}
+puts "Moved unit registers equal to the multiplexed netlist: $proven of $proven cones proven"
+
+design -reset
+read_rtlil ${units}_gated.rtlil
+hierarchy -top $::env(DESIGN_NAME)
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
 yosys cd $::env(DESIGN_NAME)
 set gate_count 0
@@ -67,6 +124,12 @@ foreach gate [tee -q -s result.string select -list t:ICG*] {
 }
 yosys cd ..
 puts "Clock gates added with SE on $::env(CLOCK_GATE_TEST_PORT): $gate_count"
+foreach gate $unit_gates {
+  set count [tee -q -s result.string select -count c:$gate %co:+\[GCLK\] %co:+\[CLK\] t:ICG* %i c:$gate %d]
+  if { ![regexp {(\d+) objects} $count -> count] || $count != 0 } {
+    error "Clock gates below the unit gate $gate: $count"
+  }
+}
 
 # Latches and flip-flops
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
