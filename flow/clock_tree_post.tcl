@@ -126,12 +126,10 @@ set target [expr { [tcl::mathop::+ {*}$ungated] / [llength $ungated] }]
 utl::info FLW 934 [format "Ungated leaves: %d, arrival %.1f to %.1f ps, mean %.1f ps" \
   [llength $ungated] [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated] $target]
 
-# Gates below gates
-# The capture, correlator and solver have a gate at the root of their subtree,
-# and synthesis's gates for their registers hang below it. The root gates are
-# placed first and the gates below them once the arrivals under the moved
-# roots are timed again. A root gate is sized up to an ICGx5, since it drives
-# its unit's whole tree.
+# Functional gates
+# Every functional gate hangs from the core clock, the unit gates among them.
+# Synthesis puts no gate below another, since such a gate could never hang
+# early enough for its registers, and a gate found below another stops here.
 proc gate_above { inst } {
   set net [[$inst findITerm CLK] getNet]
   while { 1 } {
@@ -151,7 +149,6 @@ proc gate_above { inst } {
 }
 
 set root_gates {}
-set nested_gates {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_mux.* [$inst getName]] } {
     continue
@@ -160,28 +157,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set above [gate_above $inst]
-  if { $above == "NULL" } {
-    lappend root_gates $inst
-  } else {
-    lappend nested_gates $inst
-    if { [lsearch -exact $root_gates $above] < 0 && [lsearch -exact $nested_gates $above] < 0 } {
-      lappend root_gates $above
-    }
+  if { $above != "NULL" } {
+    utl::error FLW 938 "Clock gate [$inst getName] hangs below the clock gate [$above getName]"
   }
+  lappend root_gates $inst
 }
-set root_gates [lsort -unique $root_gates]
-set unit_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set unit_gates 0
-foreach inst $root_gates {
-  foreach other $nested_gates {
-    if { [gate_above $other] == $inst } {
-      $inst swapMaster $unit_master
-      incr unit_gates
-      break
-    }
-  }
-}
-utl::info FLW 936 "Clock gates: [llength $root_gates] on the core tree ($unit_gates unit gates), [llength $nested_gates] below a unit gate"
+utl::info FLW 936 "Clock gates on the core tree: [llength $root_gates]"
 
 # Net for each gate
 proc choose_nets { gates target } {
@@ -212,10 +193,11 @@ proc choose_nets { gates target } {
 }
 
 # Gates on a crowded net
-# Up to eight gates join their chosen net. More than that go in groups of at
+# Up to four gates join their chosen net. More than that go in groups of at
 # most eight, by place, behind one BUFx16f each that hangs a level higher, so
-# the net sees one pin a group in place of every gate's wire. On a net that a
-# unit gate drives, the groups' buffers hang on that net itself.
+# the net sees one pin a group in place of every gate's wire. With 122 gates,
+# eight of them on one level-2 net gave its buffer a 78 ps slew and the
+# registers below it 40 ps more insertion.
 proc split_by_place { insts limit } {
   if { [llength $insts] <= $limit } {
     return [list $insts]
@@ -237,10 +219,11 @@ proc split_by_place { insts limit } {
 # The hook is sourced inside a procedure, so the counts are global.
 proc hang_gates { choices } {
   global moved_gates group_index
-  set gate_limit 8
+  set direct_limit 4
+  set group_limit 8
   dict for { net insts } $choices {
     set driver [driver_of $net]
-    if { [llength $insts] <= $gate_limit || $driver == "NULL" } {
+    if { [llength $insts] <= $direct_limit || $driver == "NULL" } {
       foreach inst $insts {
         set clock_pin [$inst findITerm CLK]
         if { [$clock_pin getNet] != $net } {
@@ -255,7 +238,7 @@ proc hang_gates { choices } {
     if { [$driver getSourceType] == "TIMING" } {
       set feed [[$driver findITerm A] getNet]
     }
-    foreach group [split_by_place $insts $gate_limit] {
+    foreach group [split_by_place $insts $group_limit] {
       set x_sum 0
       set y_sum 0
       foreach inst $group {
@@ -276,23 +259,8 @@ proc hang_gates { choices } {
 set ::moved_gates 0
 set ::group_index 0
 hang_gates [choose_nets $root_gates $target]
-estimate_parasitics -placement
-hang_gates [choose_nets $nested_gates $target]
 unset_case_analysis $stopped
 utl::info FLW 933 "Functional clock gates moved: $::moved_gates, gate groups behind a buffer: $::group_index"
-
-# No gate may drive more than eight other gates' clock pins.
-foreach inst [concat $root_gates $nested_gates] {
-  set gate_loads 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-      incr gate_loads
-    }
-  }
-  if { $gate_loads > 8 } {
-    utl::error FLW 937 "Clock gate [$inst getName] drives $gate_loads other gates"
-  }
-}
 
 # SRAM clock pins onto the register tree
 # Each macro clock pin gets a BUFx16f of its own at the pin. The buffers hang
@@ -397,6 +365,13 @@ lassign [$join getLocation] x y
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set root [add_buffer BUFx24_ASAP7_75t_SL core_clock_root $join_net $loads $x [expr { $y + $row_height }]]
 puts "  trunk root [$root getName] above [$join getName], driving [llength $loads] loads"
+
+# The join is an OR3x1 once the root buffer takes the trunk. Its NOR3 stage
+# pulls up through three devices in series, so its output falls late: by
+# 15 ps more than it rises in an OR3x2, whose larger output stage loads that
+# stage, and by 10 ps in an OR3x1. The difference shortens the low phase at
+# every register.
+$join swapMaster [[ord::get_db] findMaster OR3x1_ASAP7_75t_SL]
 
 global_connect
 detailed_placement
