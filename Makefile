@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 RUN_TCL = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan global-place place cts grt route eco slew final check-clock-final cts-trial cts-trial-only ci-flow floorplan-check-global \
+.PHONY: synth floorplan global-place place cts grt route eco slew final check-clock-final cts-trial cts-trial-only clock-gate-report ci-flow floorplan-check-global \
   floorplan-check timing-report ci ci-stitched signoff release clean FORCE
 
 synth: $(STAMPS)/constraints.done
@@ -46,7 +46,7 @@ $(STAMPS)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) inputs changed"; fi
 endef
 
-SYNTH_INPUTS = cat $(RTL_FILES) flow/synth.tcl; \
+SYNTH_INPUTS = cat $(RTL_FILES) flow/synth.tcl flow/unit_gate_enables.py; \
   $(call config_section,Design); $(call config_section,Macros); \
   $(call config_section,Synthesis); echo '$(DONT_USE)'
 CONSTRAINT_INPUTS = cat $(FLOW_SDC) flow/parasitics.tcl; $(call config_section,Corners)
@@ -157,7 +157,26 @@ slew: $(STAMPS)/slew.done
 final: $(STAMPS)/final.done
 
 cts-trial: $(STAMPS)/cts.done
+	$(MAKE) clock-gate-report
 	$(call RUN_TCL,scripts/clock_report.tcl,4_clock_report)
+
+# Setup slack at the enables of the functional clock gates in both rate modes,
+# and the duty cycle along the clock path of the register with the shortest
+# low pulse, at the slow corner, on the tree or on a routed database
+GATE_REPORT_DB ?= $(RESULTS)/4_cts.odb
+GATE_REPORT_SPEF ?=
+clock-gate-report:
+	@mkdir -p $(BUILD)/logs
+	@status=0; for mode in wideband narrowband; do \
+	  GATE_SLACK_DB=$(GATE_REPORT_DB) GATE_SLACK_SPEF=$(GATE_REPORT_SPEF) GATE_SLACK_MODE=$$mode \
+	    openroad -no_init -exit scripts/gate_enable_slack.tcl > $(BUILD)/logs/gate_enable_slack_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -v STA-1212 $(BUILD)/logs/gate_enable_slack_$$mode.log; \
+	done; \
+	DUTY_DB=$(GATE_REPORT_DB) DUTY_SPEF=$(GATE_REPORT_SPEF) DUTY_MODE=wideband \
+	  openroad -no_init -exit scripts/clock_duty.tcl > $(BUILD)/logs/clock_duty.log 2>&1 || status=1; \
+	grep -v STA-1212 $(BUILD)/logs/clock_duty.log; \
+	exit $$status
 
 # The same trial on whatever placement BUILD_DIR holds, without checking the
 # earlier stages, to compare tree settings on one placement
