@@ -274,3 +274,95 @@ memory gates against the macro models, and found no fault there.
        hold of each unit.
      - ``tests/unit/gating`` (gated against free-running block, and the
        hold shortened in a mutated copy).
+
+Review of the gates for enabled register groups
+-----------------------------------------------
+
+Release 1.1 kept the registers behind a unit gate ungated, and synthesis
+turned their enables into multiplexers, about 6,000 cells. The change that
+replaces them (section Clock gating of idle units in the clocks and resets
+specification) moves gates in the clock tree, so it was reviewed before it
+went in, by reading the specification, the plan and the RTL of the three
+units and by elaborating them with Yosys. The review worked through a unit
+opening or closing in the same cycle as a group's enable, the first cycle of
+capture, reduce, solve and swap, the three aborts, each reset alone and a
+reset while the core clock is stopped, a rate switch during adaptation, scan
+shift and capture, read-back while the units are stopped, and how Yosys's
+``clockgate`` treats each kind of enable. With G-4 fixed we found no cycle in
+which the new netlist differs from the old one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-4
+     - The plan folded "reset active" into the enable of the registers whose
+       synchronous reset acts ahead of their enable, and argued it from
+       ``core_rst_n``. Most of them reset on a derived signal instead:
+       ``u_capture.tx_address`` on the capture's start, and
+       ``u_correlator.reduce_cycles`` on the correlator's start. With
+       ``core_rst_n`` in its place, a capture after one cut short would start
+       from the old address and write too few words. ``u_divider.count``
+       resets on ``rst_n`` low, so ORing the raw net would also invert it.
+     - serious
+     - The enable is built from each register's own reset net at its own
+       polarity (unit enable AND (own enable OR own reset)), and one gate is
+       shared only by registers with the same enable and reset. Nothing
+       optimizes the netlist between the move and ``clockgate``.
+     - The equivalence step in synthesis. Run on a move without the reset
+       term, it left 109 register cones unproven and stopped.
+   * - G-5
+     - The change lives only in synthesis. ``tests/unit/gating`` runs the RTL,
+       so it sees the same design before and after, and the sign-off's
+       gate-level runs of the top-level testbench come only after a full
+       synthesis.
+     - moderate
+     - Synthesis folds both the netlist with multiplexers and the new one
+       onto the core clock, each unit gate into its registers' enables, and
+       proves them equal register by register (``equiv_simple``,
+       ``equiv_status -assert``). The gating bench was not run on the
+       netlist: it reads internal RTL signals that a flat netlist doesn't
+       keep.
+     - ``flow/synth.tcl`` and the sign-off's gate-level runs.
+   * - G-6
+     - Each new gate hangs where its registers' arrival matches the others,
+       so its clock pin is 60 to 130 ps earlier than its registers. Its
+       enable, now the unit's enable ANDed with the group's, loses that time,
+       and each unit's enable net gains up to 70 loads.
+     - moderate
+     - The enable slack of every gate is read in both rate modes at the slow
+       corner after the tree (``scripts/gate_enable_slack.tcl``), and timing
+       repair and the sign-off's setup check cover the gates.
+     - Clock-tree trial and the sign-off's timing checks.
+   * - G-7
+     - A register behind a unit gate that the move doesn't handle would keep
+       its enable, and ``clockgate`` would hang a gate below the unit gate,
+       the structure of G-1, with only a count in the flow's log.
+     - moderate
+     - The move stops on any register type it doesn't know. Whatever it
+       leaves behind a unit gate gets its multiplexer, and synthesis stops if
+       any gate hangs below a unit gate.
+     - ``flow/synth.tcl``.
+   * - G-8
+     - In scan capture the new gates are open, so a moved register loads its
+       data input on every edge and its own enable logic is seen only where it
+       also drives something else. Behind the unit gate its multiplexer made
+       that logic visible.
+     - minor
+     - None. The block's other synthesis gates work the same way, and the
+       flow measures no fault coverage. Tying the synthesis gates' test pins
+       to ``scan_en`` instead would restore it.
+     - Not covered.
+   * - G-9
+     - The tree gains a gate for each group, and the gates and their group
+       buffers toggle while the units are idle, where before the whole subtree
+       stopped at the unit gate.
+     - minor
+     - Measured in the clock-tree trials and by the sign-off's power check.
+       Groups under eight registers stay behind the unit gate.
+     - ``runs/area_recovery.rst``.

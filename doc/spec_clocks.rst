@@ -215,9 +215,17 @@ Clock gating of idle units
 The adaptation engine works for a small part of the time. In the sign-off's
 workload of 113,000 cycles the correlator runs for 58,910 cycles and the
 solver for 16,306, and in ordinary streaming neither runs. Their clocks are
-therefore stopped while they have no work. Each gate is a ``clock_gate`` at the
-root of its unit's subtree, and ``test_mode`` opens every one of them, so scan
-shift and capture see a free-running clock.
+therefore stopped while they have no work. Each unit has a ``clock_gate`` at
+the root of its subtree, and ``test_mode`` opens every gate of the block, so
+scan shift and capture see a free-running clock.
+
+Most of a unit's registers that have an enable of their own don't hang below
+the unit gate. Synthesis clocks each group of eight or more such registers
+that share an enable from the core clock through a gate of its own, opened by
+the unit gate's enable ANDed with the group's. So every register sits behind
+exactly one gate, and a group also stops while its unit runs and its enable is
+low. Smaller groups stay behind the unit gate and hold their value through a
+multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +234,34 @@ shift and capture see a free-running clock.
      - Clocks
      - Open while
    * - ``u_capture_clock``
-     - ``capture`` logic (address counters, input registers, outcome)
+     - ``capture`` registers without an enable of their own (input
+       registers, outcome)
      - ``ADAPT_STATE`` is ``CAPTURE``, or up to 80 cycles after
    * - ``u_correlator_clock``
-     - ``correlator``
+     - ``correlator`` registers without an enable of their own
      - ``ADAPT_STATE`` is ``REDUCE`` or the correlator is busy, or up to 80
        cycles after
    * - ``u_solver_clock``
-     - ``solver``
+     - ``solver`` registers without an enable of their own
      - ``ADAPT_STATE`` is ``SOLVE`` or the solver is busy, or up to 80 cycles
        after, or a read-back is pending
+   * - a synthesis gate for each enable group of eight or more registers in
+       ``capture``, ``correlator`` and ``solver`` (the address counters, the
+       solver's coefficient words, operand and result registers, the
+       correlator's Gram write data and cycle count)
+     - that group
+     - its unit's gate is open and the group's enable is high; for a register
+       that a synchronous reset clears ahead of its enable, also while that
+       reset is asserted and the unit's gate is open
    * - ``u_write_clock`` in each ``gain_table_ram``
      - the table's write port (``wclk``)
      - its write enable is high
    * - ``u_macro_clock`` in ``capture_ram`` and ``gram_ram``
      - the memory
      - its chip enable is high
+
+The rest of the block's registers with an enable of their own get a synthesis
+gate from the core clock for each enable, as before.
 
 The three unit gates are also open while ``core_rst_n`` is low, so each unit
 sees the whole 128-cycle reset and flush, as before. ``adapt_control`` gives
