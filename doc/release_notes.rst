@@ -6,6 +6,30 @@ Release 1.1 lowers the power of the sign-off's workload run from 94.0 mW to
 stays buildable from its commit, 91c01ab, and its notes follow those of
 release 1.1 as they were released.
 
+Toward release 1.2
+------------------
+
+Release 1.2 is not released yet. Since release 1.1 the limits hold the
+workload run's power at 70.0 mW at most, and the following has changed:
+
+- Synthesis gives each group of eight or more registers that share an enable
+  behind the capture, correlator and solver gates a gate of its own from the
+  core clock, opened by the unit's enable ANDed with the group's, in place of
+  multiplexers. A step proves the result equal to the netlist with
+  multiplexers. Its reason is release 1.1's listed utilization miss.
+- The clock-tree step hangs at most four gates on a net and swaps the clock
+  mux's join to an OR3x1, which passes a falling edge 5 ps sooner after a
+  rising one, and stops on a gate below another gate.
+- ``make clock-gate-report`` reads the gates' enable slack and the duty-cycle
+  loss along the clock path, and ``scripts/area_table.py`` gives area by unit
+  and class.
+
+Trial G of ``runs/area_recovery.rst`` starts at 52.04% and drew 67.8 mW on
+its routed database before any ECO. Open before the release: its tree read
+350.6 ps of insertion from ``clk_nb`` and 31.3 ps of port spread with
+placement parasitics, the full flow and sign-off have not run, and the
+items of release 1.1 below still stand apart from the utilization miss.
+
 Release 1.1
 -----------
 

@@ -80,6 +80,11 @@ a separate build folder (901b0ee).
      - 3,686
      - +11.3
 
+Trials E to G, which gate the enabled register groups behind the unit
+gates from the core clock, are in ``runs/area_recovery.rst``: trial G read
+349.5 ps of insertion, 63.3 ps of core skew, 31.3 ps of port spread, 4,059
+hold buffers and +13.2 ps of setup after repair.
+
 Trial A read, in its own words::
 
     wideband, clk_wb, 16968 core and 575 port registers

@@ -164,6 +164,16 @@ without taps.
      - 0
      - 0 router violations in both routes; ``routing`` check 5 of 5
      - 20,672
+   * - area trial G
+     - enabled groups behind the unit gates gated from the core clock
+       (2e3776f's synthesis and tree)
+     - detailed routing, then the sign-off's ``power`` check (67.8 mW)
+     - +13.2 after the tree's repair, placement parasitics
+     - not read
+     - +10.0 ps after the tree's repair, placement parasitics
+     - 0
+     - 0 router violations
+     - 23,584 with macros and taps, as the flow reports it
 
 The records of the runs that decided something are:
 
@@ -193,6 +203,10 @@ The records of the runs that decided something are:
 * ``runs/release11_run.rst``, the release 1.1 run, which ended in
   ``SIGNOFF PASS`` under the release bars at 68.2 mW, its first attempt and
   the power of its layout by unit.
+* ``runs/area_recovery.rst``, the gates for the enabled register groups
+  behind the unit gates: area by unit and class against releases 1.0 and
+  1.1, clock-tree trials E to G, where the duty-cycle loss builds up, and
+  trial G routed with its power.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives
