@@ -7,7 +7,7 @@
 module cfr_multiply #(
   parameter int A_WIDTH = 16,
   parameter int SHIFT = 0,
-  parameter int OUT_WIDTH = A_WIDTH + 16 - SHIFT
+  parameter int OUT_WIDTH = A_WIDTH + 17 - SHIFT
 ) (
   input  logic                        clk,
   input  logic signed [A_WIDTH-1:0]   a,
@@ -16,7 +16,9 @@ module cfr_multiply #(
   output logic signed [OUT_WIDTH-1:0] product
 );
 
-  localparam int WIDTH = A_WIDTH + 16;
+  // a b takes A_WIDTH + 16 bits, and the offset row, up to 2^(15 + SHIFT) in
+  // size, with the rounding constant one more.
+  localparam int WIDTH = A_WIDTH + 17;
   localparam int ROWS = 18;
   localparam logic [WIDTH-1:0] HALF = SHIFT > 0 ? WIDTH'(1) << (SHIFT - 1) : '0;
   localparam logic [WIDTH-1:0] CONSTANT = HALF + (WIDTH'(1) << SHIFT) - (WIDTH'(16'hFFFF) << (A_WIDTH - 1));

@@ -174,7 +174,7 @@ module orx_fifo (
   // feedback gain
   // The multiply rounds half up at bit 14 in its second stage, and the
   // stage after it saturates.
-  cfr_multiply #(.A_WIDTH(16), .SHIFT(14)) u_gain_i (
+  cfr_multiply #(.A_WIDTH(16), .SHIFT(14), .OUT_WIDTH(18)) u_gain_i (
     .clk     (clk),
     .a       (sample_i),
     .b       (gain),
@@ -182,7 +182,7 @@ module orx_fifo (
     .product (scaled_i)
   );
 
-  cfr_multiply #(.A_WIDTH(16), .SHIFT(14)) u_gain_q (
+  cfr_multiply #(.A_WIDTH(16), .SHIFT(14), .OUT_WIDTH(18)) u_gain_q (
     .clk     (clk),
     .a       (sample_q),
     .b       (gain),
