@@ -1,7 +1,9 @@
-// DAC port registers
+// DAC port registers. dac_valid is also cleared asynchronously by stop_rst_n,
+// which falls as soon as both resets are low and the core clock stops.
 module output_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        stop_rst_n,
   input  logic [13:0] dac_i,
   input  logic [13:0] dac_q,
   input  logic        valid,
@@ -13,8 +15,10 @@ module output_stage (
     dac_data <= {dac_q, dac_i};
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge stop_rst_n) begin
+    if (!stop_rst_n) begin
+      dac_valid <= 1'b0;
+    end else if (!rst_n) begin
       dac_valid <= 1'b0;
     end else begin
       dac_valid <= valid;

@@ -1,9 +1,15 @@
-// Core reset: synchronizer release followed by a 128-cycle pipeline flush
+// Core reset: synchronizer release followed by a 128-cycle pipeline flush.
+// When both resets are low the clock mux stops the core clock at once, so the
+// core reset and the DAC port's valid are then cleared asynchronously, by a
+// second synchronizer on mux_clear_n, instead of at a core edge that does not
+// come.
 module reset_control (
   input  logic clk,
   input  logic rst_n,
+  input  logic mux_clear_n,
   output logic core_rst_n,
-  output logic core_in_reset
+  output logic core_in_reset,
+  output logic stop_rst_n
 );
 
   logic       synced_rst_n;
@@ -13,6 +19,12 @@ module reset_control (
     .clk         (clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (synced_rst_n)
+  );
+
+  reset_sync u_stop_sync (
+    .clk         (clk),
+    .async_rst_n (mux_clear_n),
+    .sync_rst_n  (stop_rst_n)
   );
 
   // Flush count
@@ -25,8 +37,11 @@ module reset_control (
   end
 
   // Release after the last flush cycle
-  always_ff @(posedge clk) begin
-    if (!synced_rst_n) begin
+  always_ff @(posedge clk or negedge stop_rst_n) begin
+    if (!stop_rst_n) begin
+      core_rst_n    <= 1'b0;
+      core_in_reset <= 1'b1;
+    end else if (!synced_rst_n) begin
       core_rst_n    <= 1'b0;
       core_in_reset <= 1'b1;
     end else if (flush_count == 7'd127) begin

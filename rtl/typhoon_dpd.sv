@@ -54,6 +54,7 @@ module typhoon_dpd #(
   logic         orx_rst_n;
   logic         core_rst_n;
   logic         core_in_reset;
+  logic         stop_rst_n;
 
   // Rate switch
   logic         rate_select;
@@ -236,13 +237,17 @@ module typhoon_dpd #(
   // Resets
   // The mux legs are cleared only when presetn and rst_n are both low, so
   // either reset alone leaves the running leg alone.
+  // The same clear resets the core and the DAC port's valid asynchronously,
+  // through reset_control, since the core clock stops with it.
   assign mux_clear_n = presetn || rst_n;
 
   reset_control u_reset_control (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .mux_clear_n   (mux_clear_n),
     .core_rst_n    (core_rst_n),
-    .core_in_reset (core_in_reset)
+    .core_in_reset (core_in_reset),
+    .stop_rst_n    (stop_rst_n)
   );
 
   reset_sync u_apb_reset_sync (
@@ -451,13 +456,14 @@ module typhoon_dpd #(
   );
 
   output_stage u_output_stage (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .dac_i     (dpd_i),
-    .dac_q     (dpd_q),
-    .valid     (output_valid),
-    .dac_data  (dac_data),
-    .dac_valid (dac_valid)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .stop_rst_n (stop_rst_n),
+    .dac_i      (dpd_i),
+    .dac_q      (dpd_q),
+    .valid      (output_valid),
+    .dac_data   (dac_data),
+    .dac_valid  (dac_valid)
   );
 
   feedthrough u_feedthrough (

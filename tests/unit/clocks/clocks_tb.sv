@@ -30,6 +30,7 @@ module clocks_tb;
   // Internal nets
   logic        core_clk;
   logic        mux_clear_n;
+  logic        stop_rst_n;
   logic        pclk_rst_n;
   logic        select;
   logic        wb_on;
@@ -146,8 +147,10 @@ module clocks_tb;
   reset_control u_reset_control (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .mux_clear_n   (mux_clear_n),
     .core_rst_n    (core_rst_n),
-    .core_in_reset (core_in_reset)
+    .core_in_reset (core_in_reset),
+    .stop_rst_n    (stop_rst_n)
   );
 
   drain_control u_drain_control (
