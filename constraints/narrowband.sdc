@@ -2,6 +2,7 @@
 set ::rate_clock clk_nb
 set ::idle_leg_clock clk_wb
 set ::idle_leg_gate u_leg_wb
+set ::idle_leg_period 1000.0
 set ::rate_period 1356.3
 set ::orx_uncertainty 81.4
 set ::orx_period 2712.6

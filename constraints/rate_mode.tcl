@@ -87,8 +87,8 @@ foreach {launch capture bound} [list \
     clk_orx $::rate_clock $::rate_period \
     $::rate_clock $::idle_leg_clock 1000.0 \
     $::idle_leg_clock $::rate_clock 1000.0 \
-    pclk $::idle_leg_clock 1356.3 \
-    $::idle_leg_clock pclk 1356.3] {
+    pclk $::idle_leg_clock $::idle_leg_period \
+    $::idle_leg_clock pclk $::idle_leg_period] {
     # crossing bound between asynchronous clocks, no hold check
     set_max_delay $bound -from [get_clocks $launch] -to [get_clocks $capture] -ignore_clock_latency
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
