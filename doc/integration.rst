@@ -212,8 +212,9 @@ Reset
      - After
    * - ``rst_n`` alone
      - nothing, but an adaptation in progress is lost with its status
-     - wait for ``BRIDGE_STATUS.CORE_RESET`` to read 0, then program every core
-       register again. The DPD is in bypass until the next swap.
+     - wait for ``BRIDGE_STATUS.CORE_RESET`` to read 1 and then 0, then
+       program every core register again. The DPD is in bypass until the next
+       swap.
    * - ``presetn`` alone
      - nothing
      - ``CORE_TIMEOUT`` and ``SWITCH_TIMEOUT`` are back at 64 and 1024. A block

@@ -62,7 +62,7 @@ arrival at the block's port registers, "pin" budgets from the clock pin.
      - south
      - clock
      - 2.0 / 2.7126 ns period
-   * - ``orx_data`` (earlier sample in 31:0)
+   * - ``orx_data`` (earlier sample in 31:0; in each half I in the low and Q in the high 16 bits)
      - in
      - 64
      - south
@@ -209,7 +209,10 @@ Resets
        power-up case.
 
 While the core is in reset or flushing, an APB access to a core register ends
-at once with ``apb_pslverr`` and has no effect.
+at once with ``apb_pslverr`` and has no effect. ``CORE_RESET`` and this refusal
+follow the fall of ``rst_n`` by up to three ``pclk`` cycles while the core
+clock runs. An access in that time completes before the reset, or ends with
+``apb_pslverr`` a few cycles later without effect.
 
 APB
 ---
@@ -346,7 +349,9 @@ core domain
      - ``CFR0_WINDOW[k]``, k = 0..16
      - RW
      - 0
-     - bits 15:0, window coefficient w[k] = w[32-k], unsigned with 15 fractional bits
+     - bits 15:0, window coefficient w[k] = w[32-k], unsigned with 15 fractional
+       bits. Meant to be static: a pulse under way when it is written may use
+       the old value, the new one or a mix.
    * - 0x190 + 4k
      - ``CFR1_WINDOW[k]``, k = 0..16
      - RW
@@ -366,12 +371,16 @@ core domain
      - ``ORX_GAIN``
      - RW
      - 0x4000
-     - bits 15:0, feedback gain 1/g, unsigned with 14 fractional bits
+     - bits 15:0, feedback gain 1/g, unsigned with 14 fractional bits. Meant to
+       be static: a capture under way when it is written may use the old value,
+       the new one or a mix.
    * - 0x20C
      - ``ORX_OFFSET``
      - RW
      - 0
-     - bits 9:0, feedback capture start in samples after the transmit capture start
+     - bits 9:0, feedback capture start in samples after the transmit capture
+       start. It is read when a capture starts, so a write during a capture
+       takes effect at the next one.
    * - 0x210
      - ``ADAPT_CTRL``
      - WO

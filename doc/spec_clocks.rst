@@ -177,7 +177,9 @@ are low.
      - Core
    * - ``rst_n`` alone
      - not touched
-     - not touched, a pending drain waits until the core leaves reset
+     - not touched, a pending drain waits until the core leaves reset. The
+       modem port then accepts samples for three core cycles until the drain
+       starts again, and the drain empties them.
      - not touched, core accesses end with ``apb_pslverr``
      - reset, then 128 flush cycles
    * - ``presetn`` alone

@@ -122,7 +122,9 @@ With S the sum of the scaled diagonals A(i, i), the load is
     lambda = ((((S >> 2) * LOADING) >> 14) * 3277) >> 16
 
 which is LOADING / 2^16 times S / 20 to within 0.01%. It is added to every
-A(i, i).
+A(i, i). The product ((S >> 2) * LOADING) >> 14 is a 32-bit result too, so a
+LOADING above 0x6666 (0.4 of the mean diagonal) can stop the solve with
+``err_saturate``.
 
 Factorization
 """""""""""""
