@@ -168,7 +168,8 @@ The DAC word of the sample accepted at core rising edge *n* is launched at edge
 cycles for every sample. ``dac_valid`` is ``s_axis_tvalid`` of that sample.
 While ``dac_valid`` is low, ``dac_data`` carries the processed zero sample,
 which is not always zero while cancellation pulses of earlier peaks are still
-running.
+running. While both resets are low the core clock is stopped, so ``dac_data``
+and ``ft_out`` keep their last words.
 
 Feedback stream
 ~~~~~~~~~~~~~~~
@@ -204,9 +205,9 @@ Resets
        runs through the normal drain.
    * - both low
      - everything
-     - both mux legs are turned off asynchronously. As soon as either reset
-       rises, the wideband leg is enabled through its synchronizer. This is the
-       power-up case.
+     - both mux legs are turned off asynchronously, and the core reset and
+       ``dac_valid`` fall at once. As soon as either reset rises, the wideband
+       leg is enabled through its synchronizer. This is the power-up case.
 
 While the core is in reset or flushing, an APB access to a core register ends
 at once with ``apb_pslverr`` and has no effect. ``CORE_RESET`` and this refusal

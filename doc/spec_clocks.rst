@@ -42,10 +42,13 @@ The wideband chain samples ``~select & ~nb_on & ~test_mode`` and the narrowband
 chain ``select & ~wb_on & ~test_mode``. A leg therefore asks to turn on only
 after the other leg's enable has fallen. The gate's latch is open while its
 clock is low, so an enable that changes, even asynchronously, only ever takes
-effect between pulses and never cuts one short. The two chains and their flops
-are the only asynchronous flip-flops of the block besides the reset
-synchronizers, and they are cleared by ``mux_clear_n``, which the top level
-forms as ``presetn | rst_n``. ``test_mode`` is static. It must change only while
+effect between pulses and never cuts one short. The two chains are cleared by
+``mux_clear_n``, which the top level forms as ``presetn | rst_n``. The same
+clear stops the core clock before the core sees a reset edge, so a reset
+synchronizer on ``mux_clear_n`` in ``reset_control`` (``stop_rst_n``) clears
+the core reset and ``dac_valid`` asynchronously. It releases them two core
+edges after the clock restarts, while the core reset from ``rst_n`` still
+holds. ``test_mode`` is static. It must change only while
 ``scan_clk`` is stopped, because the PLL legs take two of their own cycles to
 turn off.
 
@@ -191,7 +194,7 @@ are low.
      - both legs off at once
      - select and rate cleared
      - idle, reset values
-     - reset
+     - reset at once, ``dac_valid`` low
 
 After ``presetn`` alone is released in narrowband, ``RATE_CTRL`` reads 0 while
 ``RATE`` is still 1, so ``rate_control`` switches back to wideband through the
