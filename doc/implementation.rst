@@ -336,8 +336,7 @@ Scan flip-flops
 ``scan_en`` and SI to a tie-low cell shared by 32 flops in name order, until the
 chains are stitched after placement. Flops with a reset pin are left alone,
 since the kit's scan flop has none. Those are the reset synchronizers, the
-clock mux's own registers, and the core reset and ``dac_valid``, which
-``stop_rst_n`` clears. Any plain flop under ``u_clock_mux`` is kept plain as
+clock mux's own registers, and ``dac_valid``, which ``stop_rst_n`` clears. Any plain flop under ``u_clock_mux`` is kept plain as
 well.
 
 ``flow/scan_stitch.tcl`` stitches the chains on the detailed placement, at

@@ -289,9 +289,9 @@ on ``scan_en`` and SI tied low. ``flow/scan_stitch.tcl`` then stitches 16
 chains, ``scan_in[i]`` to ``scan_out[i]``, by placement before the clock tree,
 and ``flow/scan_order.tcl`` stitches them again along the built tree.
 Each chain stays inside one clock tree, and none ends on a synchronizer's first
-stage. The reset synchronizers, the clock mux's leg chains, the core reset
-register and ``dac_valid`` have asynchronous flip-flops, which have no scan
-twin, so they stay out of the chains.
+stage. The reset synchronizers, the clock mux's leg chains and ``dac_valid``
+have asynchronous flip-flops, which have no scan twin, so they stay out of the
+chains.
 
 .. list-table::
    :header-rows: 1

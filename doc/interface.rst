@@ -205,9 +205,10 @@ Resets
        runs through the normal drain.
    * - both low
      - everything
-     - both mux legs are turned off asynchronously, and the core reset and
-       ``dac_valid`` fall at once. As soon as either reset rises, the wideband
-       leg is enabled through its synchronizer. This is the power-up case.
+     - both mux legs are turned off asynchronously, which stops the core clock,
+       and ``dac_valid`` falls at once. As soon as either reset rises, the
+       wideband leg is enabled through its synchronizer and the core takes its
+       reset at the first core edge. This is the power-up case.
 
 While the core is in reset or flushing, an APB access to a core register ends
 at once with ``apb_pslverr`` and has no effect. ``CORE_RESET`` and this refusal

@@ -176,8 +176,8 @@ half up as everywhere in the datapath.
      - signed 16-bit
      - saturate(delayed sample - sum of the pulse terms of all generators), formed as saturate(-(t0 + t1)) with t0 = term of generator 0 - delayed sample
 
-Note that t0 needs 18 bits, since a window above 1.0 gives a pulse term up to
-65,533, so the multiply of generator 0 sums its rows in 33 bits.
+Note that t0 needs 18 bits, since a window above 1.0 gives a pulse term of up
+to 65,535 in size, so the multiply of generator 0 sums its rows in 33 bits.
 
 The correction can't overflow 16 bits because *g* is at most 1.0. Note that *r*
 can exceed 1.0 for a peak just above the threshold, because the reciprocal

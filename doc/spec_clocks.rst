@@ -46,9 +46,9 @@ effect between pulses and never cuts one short. The two chains are cleared by
 ``mux_clear_n``, which the top level forms as ``presetn | rst_n``. The same
 clear stops the core clock before the core sees a reset edge, so a reset
 synchronizer on ``mux_clear_n`` in ``reset_control`` (``stop_rst_n``) clears
-the core reset and ``dac_valid`` asynchronously. It releases them two core
-edges after the clock restarts, while the core reset from ``rst_n`` still
-holds. ``test_mode`` is static. It must change only while
+``dac_valid`` asynchronously. The core takes its reset at the first core edge
+after the clock restarts, and ``stop_rst_n`` releases ``dac_valid`` at the
+second, while the core reset holds it low. ``test_mode`` is static. It must change only while
 ``scan_clk`` is stopped, because the PLL legs take two of their own cycles to
 turn off.
 
@@ -194,7 +194,7 @@ are low.
      - both legs off at once
      - select and rate cleared
      - idle, reset values
-     - reset at once, ``dac_valid`` low
+     - ``dac_valid`` low at once, reset at the first edge after the restart
 
 After ``presetn`` alone is released in narrowband, ``RATE_CTRL`` reads 0 while
 ``RATE`` is still 1, so ``rate_control`` switches back to wideband through the

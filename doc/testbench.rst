@@ -461,7 +461,7 @@ survivors.
    * - Mutant
      - What it changes
      - Outcome
-   * - ``cfr_multiply.sv:48``, ``u_cfr_1.correct_i.sum_row[4]`` stuck at 1
+   * - ``cfr_multiply.sv:50``, ``u_cfr_1.correct_i.sum_row[4]`` stuck at 1
      - the total of the correction multiply by 16 whenever the bit is 0
      - equivalent. ``tests/unit/cfr/sum_bit4.ys`` proves that the bit is set
        whenever bits 14:4 of the total are all ones, which is the only case in

@@ -1,8 +1,7 @@
 // Core reset: synchronizer release followed by a 128-cycle pipeline flush.
-// When both resets are low the clock mux stops the core clock at once, so the
-// core reset and the DAC port's valid are then cleared asynchronously, by a
-// second synchronizer on mux_clear_n, instead of at a core edge that does not
-// come.
+// stop_rst_n comes from a second synchronizer on mux_clear_n, which stops the
+// core clock at once when both resets are low. It clears dac_valid
+// asynchronously, since no core edge comes to clear it.
 module reset_control (
   input  logic clk,
   input  logic rst_n,
@@ -37,11 +36,8 @@ module reset_control (
   end
 
   // Release after the last flush cycle
-  always_ff @(posedge clk or negedge stop_rst_n) begin
-    if (!stop_rst_n) begin
-      core_rst_n    <= 1'b0;
-      core_in_reset <= 1'b1;
-    end else if (!synced_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!synced_rst_n) begin
       core_rst_n    <= 1'b0;
       core_in_reset <= 1'b1;
     end else if (flush_count == 7'd127) begin

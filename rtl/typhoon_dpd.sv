@@ -237,8 +237,8 @@ module typhoon_dpd #(
   // Resets
   // The mux legs are cleared only when presetn and rst_n are both low, so
   // either reset alone leaves the running leg alone.
-  // The same clear resets the core and the DAC port's valid asynchronously,
-  // through reset_control, since the core clock stops with it.
+  // The same clear drops dac_valid at once, through reset_control's
+  // stop_rst_n, since the core clock stops with it.
   assign mux_clear_n = presetn || rst_n;
 
   reset_control u_reset_control (

@@ -56,7 +56,7 @@ reason = "Byte address bits below the 32-bit register word, which the interface 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["wideband", "narrowband"]
-reason = "Both resets assert asynchronously and are released by a reset_sync in the core, clk_orx and pclk domains. Their OR clears the clock mux's leg chains, the rate control's reset_sync and the core's stop_rst_n reset_sync, which clears the core reset and dac_valid while the core clock is stopped."
+reason = "Both resets assert asynchronously and are released by a reset_sync in the core, clk_orx and pclk domains. Their OR clears the clock mux's leg chains, the rate control's reset_sync and the core's stop_rst_n reset_sync, which clears dac_valid while the core clock is stopped."
 
 # The reset synchronizers have no scan flop, so in shift mode they stay on
 # their resets and run on scan_clk.
