@@ -1,5 +1,7 @@
 // Unit testbench for cfr_stage, driven by vectors from run_cfr.py.
-module cfr_bench;
+module cfr_bench #(
+  parameter int GENERATORS = 2
+);
 
   localparam int FLUSH_CYCLES = 128;
   localparam int MAX_SAMPLES = 8192;
@@ -21,7 +23,7 @@ module cfr_bench;
   int          errors;
 
   cfr_stage #(
-    .GENERATORS (2)
+    .GENERATORS (GENERATORS)
   ) dut (
     .clk          (clk),
     .in_i         (in_i),

@@ -11,9 +11,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
+import cfr  # noqa: E402
 from cfr import CfrStage, LATENCY  # noqa: E402
 
 GENERATORS = 2
+WIDE_GENERATORS = (1, 3)
 TAIL = 64
 SOURCES = [
     "rtl/recip_sqrt_table.sv",
@@ -91,6 +93,18 @@ def case_zero_threshold(rng):
     return noise(rng, 1000, 3000), 0, HANN
 
 
+def case_wide_window(rng):
+    samples = noise(rng, 3000, 6000)
+    centre = 20
+    while centre < len(samples) - 20:
+        burst(rng, samples, centre, rng.uniform(16000, 46341))
+        centre += rng.randint(6, 40)
+    window = [rng.randint(32768, 65535) for _ in range(17)]
+    for k in rng.sample(range(17), 5):
+        window[k] = 0xFFFF
+    return samples, rng.randint(4000, 14000), window
+
+
 CASES = {
     "peaks": case_peaks,
     "exhaustion": case_exhaustion,
@@ -99,17 +113,51 @@ CASES = {
     "zero_threshold": case_zero_threshold,
 }
 
+WIDE_CASES = {
+    "wide_window": case_wide_window,
+}
 
-def write_case(directory, name, samples, threshold, window):
+
+def unsaturated(generators, threshold, window, samples):
+    """Model outputs with the final saturation taken out."""
+    saturate = cfr.saturate16
+    cfr.saturate16 = lambda value: value
+    try:
+        return CfrStage(generators, threshold, window).process(samples)[0]
+    finally:
+        cfr.saturate16 = saturate
+
+
+def saturation_misses(generators, threshold, window, samples, outputs):
+    """Ways in which the model breaks output = saturate(delayed sample - pulses)."""
+    raw = [value for pair in unsaturated(generators, threshold, window, samples) for value in pair]
+    misses = []
+    if [value for pair in outputs for value in pair] != [clamp(value) for value in raw]:
+        misses.append("model output is not the saturated difference")
+    if not any(value > 32767 for value in raw) or not any(value < -32768 for value in raw):
+        misses.append("stream does not saturate both ways")
+
+    # pulse sums past 17 bits are what a short compressor sum wraps
+    if not any(abs(value) >= 1 << 16 for value in raw):
+        misses.append("no difference reaches 2^16")
+    return misses
+
+
+def write_case(directory, name, samples, threshold, window, generators=GENERATORS):
     samples = samples + [(0, 0)] * TAIL
-    outputs, drops = CfrStage(GENERATORS, threshold, window).process(samples)
-    peaks = len(CfrStage(GENERATORS, threshold, window).peaks(samples))
+    outputs, drops = CfrStage(generators, threshold, window).process(samples)
+    peaks = len(CfrStage(generators, threshold, window).peaks(samples))
 
     # each case must exercise what its name says
     if name == "passthrough":
         assert outputs == samples and not any(drops)
     elif name == "exhaustion":
         assert sum(drops) > 0
+    elif name == "wide_window":
+        assert peaks > 0
+        misses = saturation_misses(generators, threshold, window, samples, outputs)
+        if misses:
+            raise SystemExit(f"FAIL {name}, generators {generators}: " + ", ".join(misses))
     else:
         assert peaks > 0
 
@@ -121,12 +169,12 @@ def write_case(directory, name, samples, threshold, window):
     return peaks, sum(drops)
 
 
-def build(directory):
+def build(directory, generators=GENERATORS):
     command = [
         "verilator", "--binary", "--timing", "-j", "2",
         "--x-assign", "unique", "--x-initial", "unique",
         "-Mdir", str(directory / "obj"), "-o", "cfr_bench",
-        "--top-module", "cfr_bench",
+        "--top-module", "cfr_bench", f"-GGENERATORS={generators}",
         *[str(ROOT / source) for source in SOURCES],
         str(Path(__file__).resolve().parent / "cfr_bench.sv"),
     ]
@@ -141,23 +189,33 @@ def main():
     arguments = parser.parse_args()
     arguments.directory.mkdir(parents=True, exist_ok=True)
 
-    binary = build(arguments.directory)
+    total = 0
     failed = 0
-    for name, make in CASES.items():
-        rng = random.Random(f"{arguments.seed}-{name}")
-        peaks, drops = write_case(arguments.directory, name, *make(rng))
-        run = subprocess.run(
-            [str(binary),
-             f"+settings={arguments.directory / (name + '.settings')}",
-             f"+vectors={arguments.directory / (name + '.vectors')}",
-             "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
-            capture_output=True, text=True)
-        passed = run.returncode == 0 and "PASS" in run.stdout
-        failed += not passed
-        print(f"{name:16} {'pass' if passed else 'FAIL'}  peaks {peaks:5}  dropped {drops:5}")
-        if not passed:
-            print(run.stdout + run.stderr)
-    print(f"latency {LATENCY}, generators {GENERATORS}, {len(CASES) - failed} of {len(CASES)} cases passed")
+    runs = [(GENERATORS, {**CASES, **WIDE_CASES})] + [(count, WIDE_CASES) for count in WIDE_GENERATORS]
+    for generators, cases in runs:
+        directory = arguments.directory if generators == GENERATORS else arguments.directory / f"generators{generators}"
+        directory.mkdir(parents=True, exist_ok=True)
+        binary = build(directory, generators)
+        run_failed = 0
+        for name, make in cases.items():
+            suffix = "" if name in CASES else f"-{generators}"
+            rng = random.Random(f"{arguments.seed}-{name}{suffix}")
+            peaks, drops = write_case(directory, name, *make(rng), generators)
+            run = subprocess.run(
+                [str(binary),
+                 f"+settings={directory / (name + '.settings')}",
+                 f"+vectors={directory / (name + '.vectors')}",
+                 "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
+                capture_output=True, text=True)
+            passed = run.returncode == 0 and "PASS" in run.stdout
+            run_failed += not passed
+            print(f"{name:16} {'pass' if passed else 'FAIL'}  peaks {peaks:5}  dropped {drops:5}")
+            if not passed:
+                print(run.stdout + run.stderr)
+        print(f"latency {LATENCY}, generators {generators}, {len(cases) - run_failed} of {len(cases)} cases passed")
+        total += len(cases)
+        failed += run_failed
+    print(f"{'FAIL' if failed else 'PASS'} cfr_stage: {total - failed} of {total} cases passed")
     return 1 if failed else 0
 
 
