@@ -442,6 +442,34 @@ against the RTL before the gating (a renamed copy of release 1.0's RTL in the
 same build) also found no difference over the same run; it is not repeated in
 CI, since that reference would go stale.
 
+Directed block bench
+--------------------
+
+``tests/unit/block/block_tb.sv`` runs the whole block on cases that the locked
+top-level bench does not reach. ``cfr_wrap`` sets ``CFR0_THRESHOLD`` to 0 and
+every ``CFR0_WINDOW`` word to 0xFFFF, sends -32768 + 0j and then 32767 + 32767j,
+and expects the DAC word -8192 - 8192j at edge *n* + 76. ``resets`` (four seeds)
+drops both resets together, or ``presetn`` 1 to 500 ns ahead of ``rst_n``, in
+the middle of traffic and holds them for 2 us. ``dac_valid`` must be low from
+four ``clk_wb`` cycles after both are low until the flush ends, and after it the
+DAC words must match the bypass rounding at a latency of 76 with the first
+sample taken at edge 130. ``power_up`` starts with both resets low over twelve
+seeds. The flops start from random values (Verilator's ``--x-initial unique``),
+and ``--x-initial-edge`` gives the resets held from time 0 their falling edge.
+That option also fires one clock edge at time 0, after which an unreset flop is
+still random, so the old design failed only on two of the twelve seeds. The
+bench reports, without failing, that ``ft_out`` and ``dac_data`` keep their last
+words while both resets are low. All three failed on the RTL before the wider
+CFR sum and ``stop_rst_n``.
+
+The CFR unit bench (``tests/unit/cfr/run_cfr.py``) adds a ``wide_window`` case
+with windows up to 0xFFFF at one, two and three generators, and
+``tests/unit/constraints`` reads ``typhoon_dpd.sdc``, ``wideband.sdc`` and
+``narrowband.sdc`` with stub SDC commands and fails unless every bound between
+two clocks is the faster clock's period. It stops on any command it can't read.
+``shift.sdc`` is not in it: its ``clk_nb`` to ``scan_clk`` bound is 1000 ps,
+tighter than the rule.
+
 Surviving mutants
 -----------------
 
