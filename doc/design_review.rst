@@ -366,3 +366,190 @@ which the new netlist differs from the old one.
      - Measured in the clock-tree trials and by the sign-off's power check.
        Groups under eight registers stay behind the unit gate.
      - ``runs/area_recovery.rst``.
+
+Review of the both-low reset, the CFR sum width and the idle-leg bounds
+-----------------------------------------------------------------------
+
+Three changes were first reviewed together in f6c4cc0. They were
+``stop_rst_n``, which there cleared the core reset register and ``dac_valid``
+asynchronously when both resets are low, the one-bit-wider sum of
+``cfr_multiply``, and the pclk bounds with the idle leg. We read the RTL,
+constraints, flow scripts and sign-off entries they touch, and ran the clock
+and reset bench, a copy of it with ``output_stage`` added and checks on
+``stop_rst_n``, ``core_rst_n``, ``core_in_reset`` and ``dac_valid``, the
+four-state power-up check on the RTL, the CFR unit bench, the ``sum_bit4``
+proof and the new crossing-bound check.
+In that copy, ``dac_valid`` and the core reset were low at the first check
+after both resets fell, and the modem port opened at edge 130 whether
+``rst_n`` rose first, ``presetn`` first or both together. The release was
+sound, but the asynchronous reset register left the scan chains (RV-1).
+
+The mend was then revised in f40b8d5. The core reset register is synchronous
+and scanned again, exactly as before the mend, and only ``dac_valid`` is an
+asynchronous flop cleared by ``stop_rst_n``. We read its RTL and documents, and
+ran the clock and reset bench and the four-state power-up check, which pass,
+the whole-block bench in ``tests/unit/block`` (17 of 17 runs pass) and a new
+copy of the clock bench with ``output_stage``. The copy drops both resets
+together, also just before a core edge, or one of them 0.3 ns to 500 ns ahead
+of the other, in wideband and in narrowband, and releases them together or
+either one first, 30 ns or 500 ns apart. It also starts from random register
+values with both resets low and releases them in each order. In every case
+``dac_valid`` was low 1 ps after both resets were low, no core edge came while
+they were low, ``core_rst_n`` was low after the first edge of the restart and
+``stop_rst_n`` rose at the second. Apart from the first edge of the restart
+(RV-5), the modem port opened at edge 130. A both-low pulse that ends before
+the next ``pclk`` edge in narrowband leaves the select set, so the narrowband
+leg restarts and hands over to wideband at the sixth core edge, inside the
+flush and with no phase under 500 ps. A Yosys elaboration of the top level
+finds 15 asynchronous registers, which are the five reset synchronizers, the
+clock mux's four leg flops and ``dac_valid``. The multiply and the constraints
+have not changed since f6c4cc0, so RV-2 and RV-7 stand as run then. We found no
+fault in the revised release, and nothing in it needs to change in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - In f6c4cc0 the core reset register (``core_rst_n``,
+       ``core_in_reset``) and ``dac_valid`` were asynchronous flip-flops,
+       which the kit has only as ``DFFASRHQNx1`` and the flow leaves out of
+       the chains. ``core_rst_n`` is the synchronous reset of every control
+       register and gates the modem port's accept, so in scan capture it came
+       from an unscanned register that depends on ``flush_count`` over
+       earlier cycles. A pattern couldn't set it directly, and the flush
+       compare and the data input of ``dac_valid`` were no longer seen
+       through a chain. The specification's rule on asynchronous flip-flops
+       was widened to admit them instead of being met.
+     - serious
+     - Fixed in f40b8d5, in another form than proposed. The core reset register
+       is synchronous and scanned again, and ``dac_valid`` alone is cleared by
+       ``stop_rst_n``. While the clock is stopped no other core output can be
+       seen, since ``dac_data`` and ``ft_out`` hold their last words, as the
+       interface now states, and the bridge is in reset while ``presetn`` is
+       low. After the restart the reset register clears at the first core edge,
+       because ``synced_rst_n`` is held low by ``rst_n`` or rises only at the
+       second edge. The data input of ``dac_valid`` is therefore 0 at the
+       second edge, where ``stop_rst_n`` releases it. The register AND
+       ``stop_rst_n`` on ``dac_valid`` was not taken, since it would put the
+       stop synchronizer's last flop on the port's path as a second port
+       register, whose clock arrival counts in the port-register spread and
+       whose path must meet the 450 ps output budget from wherever it sits. The
+       OR on ``core_in_reset`` is not needed, because the first core edge comes
+       a few ns after either reset rises and sets ``core_in_reset`` before the
+       bridge leaves reset, two ``pclk`` cycles after ``presetn``, as long as
+       PLL A runs (RV-8). The crossing rules would admit it only with
+       ``stop_rst_n`` listed in ``gated_by``. In test, ``dac_valid`` is now the
+       one register lost to the chains. Its data input, ``core_rst_n`` AND the
+       output valid, comes from scan flops and reaches the ``dac_valid`` port
+       one capture edge later, and its clear is not tested, like those of the
+       reset synchronizers.
+     - The bench copy of f40b8d5 (simulated) and the Yosys elaboration. The
+       test loss is judged by reading, since the flow measures no fault
+       coverage and ``tests/scan_shift`` checks the chains only.
+   * - RV-2
+     - In generator 0 of each CFR stage the sum (pulse term less delayed
+       sample) times 2^15 needs 33 bits once a window coefficient is above
+       1.0, and the 32-bit sum wrapped, so a large negative output came out
+       at +32,767.
+     - serious
+     - Fixed by the wider sum. By reading, the Baugh-Wooley constant, the
+       offset's complement and ``HALF`` are right at any width, the kept
+       bits of the 16-bit and 32-bit instances don't change, and
+       ``orx_fifo`` now keeps its 18-bit product. The 20-bit negated sum
+       holds the delayed sample plus three terms of up to 65,535.
+     - ``tests/unit/cfr/run_cfr.py`` case ``wide_window`` with 1, 2 and 3
+       generators (simulated, 8 of 8 cases pass; the RTL before the change
+       fails the three ``wide_window`` runs). ``sum_bit4.ys`` still proves.
+   * - RV-3
+     - ``flow/unit_gate_enables.py`` takes ``$_DFF_PN0_`` and
+       ``$_DFFE_PN0P_`` for a plain and an enabled register and rewrites
+       them as ``$_DFFE_PP_``, which drops the asynchronous reset. The fold
+       for the equivalence step drops it in both netlists, so the proof
+       would still pass, and G-7's "the move stops on any register type it
+       doesn't know" does not hold for such types. No asynchronous register
+       sits behind a unit gate today.
+     - minor
+     - Open. The script should stop on a type with an asynchronous reset.
+       f40b8d5 does not change it, and ``dac_valid`` is not behind a unit
+       gate.
+     - Read, and the script's patterns tried on the type names.
+   * - RV-4
+     - In f6c4cc0 the reset register mapped to ``$_DFFE_PN0P_`` and
+       ``$_DFFE_PN1P_``, and ``clockgate`` gave the two flops a gate of their
+       own on the core clock, where the old ``$_SDFFE_`` kept its
+       multiplexer. The x1 flop also launched the ``core_rst_n`` tree and
+       drove the ``dac_valid`` port.
+     - minor
+     - No longer applies in f40b8d5. The reset register maps to
+       ``$_SDFFE_PN0P_`` and ``$_SDFFE_PN1P_`` again and gets no gate.
+       ``dac_valid`` maps to ``$_DFF_PN0_`` with no enable, so it gets no
+       gate either. It is still an x1 flop on its port, which repair
+       buffers.
+     - A Yosys run of ``reset_control`` and ``output_stage`` with the flow's
+       ``clockgate`` command, and the sign-off's timing checks.
+   * - RV-5
+     - In f6c4cc0 ``core_rst_n`` fell asynchronously and reached the
+       synchronous resets, the accept and, through ``clock_hold``, the unit
+       gates' enables. Both resets falling just before a core edge that the
+       leg's gate still passed could reset some registers at that edge and
+       not others.
+     - minor
+     - No longer applies in f40b8d5, where ``core_rst_n`` is a register
+       output again. In its place, the rest of the core sees ``core_rst_n``
+       low only from the second edge after the restart, so the first edge is
+       one more ordinary cycle on the state held at the stop. By reading, a
+       modem transfer at that edge enters the datapath and is flushed with
+       ``dac_valid`` low, and whatever else the edge changes is reset again
+       during the flush. No change is needed.
+     - Simulated. The bench copy counts one such edge whenever the clock
+       stopped with the core running, and the both-low cases just before a
+       core edge pass no edge while both resets are low.
+   * - RV-6
+     - ``doc/spec_clocks.rst`` said that a reset arriving while ``core_clk``
+       is stopped takes effect at the first edge after the clock returns,
+       which in f6c4cc0 held for ``rst_n`` alone. ``doc/testbench.rst``
+       named the ``sum_row[4]`` mutant at ``cfr_multiply.sv:48``, which is
+       now line 50. The note in ``doc/spec_cfr.rst`` put the pulse term at up
+       to 65,533, but a zero threshold gives a gain of 1.0 and a correction
+       of -32,768, so the term reaches 65,535. It still fits 18 bits.
+     - minor
+     - Fixed in f40b8d5. ``doc/spec_clocks.rst`` now says that
+       ``stop_rst_n`` clears ``dac_valid`` alone and that the core takes its
+       reset at the first edge after the restart, so the sentence on a reset
+       while ``core_clk`` is stopped holds again for both resets.
+       ``doc/testbench.rst`` names line 50 and ``doc/spec_cfr.rst`` gives
+       65,535.
+     - Read.
+   * - RV-7
+     - ``tests/unit/constraints`` checks the implementation and both mode
+       constraints but not ``shift.sdc``, whose leg-status bound is 1000 ps
+       for ``clk_nb`` too, tighter than the rule's 1356.3 ps. Narrowband now
+       bounds pclk with ``clk_wb`` at 1000 ps. The select into the wideband
+       leg's chain and ``wb_on`` back into the rate control are the same
+       cells and wires that wideband and ``typhoon_dpd.sdc`` already bound
+       at 1000 ps.
+     - minor
+     - None for timing. The shift bound is safe as it is, and could be added
+       to the check with its own reason.
+     - ``tests/unit/constraints`` (ran, 8 of 8 crossings at the faster period
+       in each file). Narrowband timing was not run.
+   * - RV-8
+     - If PLL A is not running when ``presetn`` is released ahead of
+       ``rst_n``, the core clock does not restart and ``core_in_reset`` keeps
+       the value it had at the stop. ``BRIDGE_STATUS.CORE_RESET`` then reads
+       0, and a core access waits for the 64-cycle timeout instead of being
+       refused at once. In f6c4cc0 it read 1.
+     - minor
+     - None in the RTL. The power-up sequence, which a reset with both low
+       calls for, starts PLL A before the release, and the core clock then
+       restarts within a few ns. The integration guide could say that
+       ``CORE_RESET`` is only meaningful once PLL A runs.
+     - The bench copy with ``clk_wb`` held still through the release of
+       ``presetn`` (simulated, ``BRIDGE_STATUS`` read 0 and a core read ended
+       with ``apb_pslverr`` after 64 waits).
