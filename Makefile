@@ -55,7 +55,7 @@ FLOORPLAN_INPUTS = cat flow/footprint.tcl flow/pin_placement.tcl flow/scan_swap.
   $(call config_section,Floorplan); $(call config_section,Routing)
 PLACE_INPUTS = cat flow/placement_post.tcl; $(call config_section,Placement); $(call config_section,Reports)
 CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_placement.tcl flow/clock_tree_post.tcl \
-  flow/scan_order.tcl; \
+  flow/scan_order.tcl flow/clock_leaf_balance.tcl; \
   $(call config_section,Clock tree); $(call config_section,Repair)
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)

@@ -388,6 +388,17 @@ source [file join [file dirname [info script]] scan_order.tcl]
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
+# Early leaves
+# The tree builder balances the gated subtrees coarsely. On the release 1.2
+# placement a six-register leaf behind the correlator gate came 22 ps before
+# every other register (core skew 96 ps), and the DAC port leaves came 30 ps
+# before the port registers' mean. Each leaf more than 70 ps before the latest
+# register, or a port leaf more than 20 ps before the port mean, gets a buffer
+# ahead of its loads. The SDC is read again since the port budgets count from
+# the mean arrival.
+source [file join [file dirname [info script]] clock_leaf_balance.tcl]
+source $::env(PROJECT_SDC)
+
 # Repair on the built tree
 # Both corners are loaded (CORNERS), and the SDC clocks both mux legs, so
 # setup is repaired against the slow corner and hold against the fast one
