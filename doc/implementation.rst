@@ -461,20 +461,14 @@ order:
    The tree builder hangs a gate on a leaf, as it does a register, which left
    the gated registers a gate and two buffer levels behind. Each gate goes to
    the tree net above it whose arrival, plus the delay from the gate to its own
-   leaves, comes closest to the mean arrival of the ungated leaves. Where
-   several gates land on one crowded net, they share one
-   ``BUFx16f_ASAP7_75t_SL`` for each group of up to eight. The capture,
-   correlator and solver gates sit at the root of their units' subtrees and
-   are placed like the others. Synthesis gives the registers behind them no
-   gate of their own (see Synthesis). In a trial with such gates below the
-   unit gates, every one of them landed on its unit gate's output, and the
-   solver's registers behind them came up to 110 ps after the mean of the
-   ungated ones, with 415 ps of insertion. Should a gate ever sit below
-   another, the step places the upper gates first, times the tree again and
-   then places the lower ones, in groups behind a ``BUFx16f_ASAP7_75t_SL``
-   on the upper gate's output where more than eight choose it, with the upper
-   gate sized up to ``ICGx5_ASAP7_75t_SL``. It stops if any gate drives more
-   than eight other gates.
+   leaves, comes closest to the mean arrival of the ungated leaves. At most
+   four gates hang directly on one net. The rest share one
+   ``BUFx16f_ASAP7_75t_SL`` on that net for each group of up to eight. The
+   capture, correlator and solver gates sit at the root of their units'
+   subtrees and are placed like the others. Synthesis gives each group of
+   eight or more registers behind them a gate of its own on the core clock,
+   with the unit's enable ANDed in (see Synthesis), so no gate sits below
+   another, and the step stops with FLW 938 if one does.
 #. Each SRAM clock pin gets a ``BUFx16f_ASAP7_75t_SL`` of its own, fed from
    the tree net nearest to it. On its own tree the tree builder clocked the
    SRAMs well ahead of the registers, and one buffer for a facing pair of gain
@@ -487,10 +481,20 @@ order:
    31 ps after the port registers' mean, and set the insertion.
 #. The trunk root is added after the tree, because the tree builder builds
    nothing below a net that a buffer already drives (CTS-0105). Left to drive
-   the trunk itself, the OR3 saw a 165 ps slew.
+   the trunk itself, the OR3 saw a 165 ps slew. The join is then swapped to an
+   ``OR3x1_ASAP7_75t_SL``, whose output falls 5 ps sooner after a rise than an
+   OR3x2's, which widens the low phase at every register.
 #. The SDC is read again with ``::clock_tree_built`` set, so that the port
    budgets count from the mean register arrival (``PROJECT_SDC`` carries the
    path, since ``SDC_FILE`` is gone at this step).
+#. ``flow/clock_leaf_balance.tcl`` times the tree with the wideband leg alone
+   and puts a ``BUFx4f_ASAP7_75t_SL`` ahead of the loads of each leaf more
+   than 70 ps before the latest register, and of each port-register leaf more
+   than 20 ps before the port registers' mean, for up to three rounds. The
+   tree builder balances the gated subtrees only coarsely. On the release 1.2
+   placement a leaf of six registers behind the correlator gate came 22 ps
+   before any other register, and the DAC port leaves 30 ps before the port
+   mean. The SDC is then read once more.
 
 #. ``repair_design`` and ``repair_timing`` run with both corners loaded and
    both PLL legs clocked through the mux, so setup is repaired at the slow
