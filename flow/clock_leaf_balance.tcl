@@ -89,6 +89,9 @@ set_case_analysis 0 $stopped_legs
 set port_pins [leaf_port_pins]
 set leaf_count 0
 for { set round 1 } { $round <= 3 } { incr round } {
+  # The scan order ahead of this step rewires nets, and insert_buffer stops
+  # with EST-0104 unless the estimates follow it.
+  estimate_parasitics -placement
   set leaves [leaf_nets]
   if { [dict size $leaves] == 0 } {
     utl::error FLW 984 "No register clock pins timed for the leaf balance"
@@ -118,9 +121,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
     utl::info FLW 981 [format "Leaf %s at %.1f ps: %d loads behind leaf_balance_%d" \
       $net [dict get $leaves $net] [llength $loads] $leaf_count]
   }
-  estimate_parasitics -placement
 }
 if { $round > 3 } {
+  estimate_parasitics -placement
   set leaves [leaf_nets]
   utl::info FLW 982 [format "Leaf balance after three rounds: skew %.1f ps" \
     [expr { $::leaf_latest - [tcl::mathfunc::min {*}[dict values $leaves]] }]]
