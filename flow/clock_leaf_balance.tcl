@@ -79,6 +79,8 @@ proc leaf_nets { } {
   return $leaves
 }
 
+set_propagated_clock [all_clocks]
+
 # Only the wideband leg passes the mux, as in the wideband mode.
 set stopped_legs [get_pins {u_clock_mux.u_leg_nb.u_icg/ENA u_clock_mux.u_leg_scan.u_icg/ENA}]
 if { [llength $stopped_legs] != 2 } {

@@ -381,22 +381,22 @@ estimate_parasitics -placement
 # Scan chains in the order of the finished tree, ahead of any repair
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# Constraints on the built tree
-# The port budgets count from the mean clock arrival at the registers, which
-# at_mean_arrival gives only once the tree exists. SDC_FILE is gone at this
-# step, so the path comes as PROJECT_SDC.
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-
 # Early leaves
 # The tree builder balances the gated subtrees coarsely. On the release 1.2
 # placement a six-register leaf behind the correlator gate came 22 ps before
 # every other register (core skew 96 ps), and the DAC port leaves came 30 ps
 # before the port registers' mean. Each leaf more than 70 ps before the latest
 # register, or a port leaf more than 20 ps before the port mean, gets a buffer
-# ahead of its loads. The SDC is read again since the port budgets count from
-# the mean arrival.
+# ahead of its loads. It runs on the placement SDC's clocks, ahead of the SDC
+# below, because the port budgets count from the mean arrival and an input
+# delay with a reference pin can't be set twice.
 source [file join [file dirname [info script]] clock_leaf_balance.tcl]
+
+# Constraints on the built tree
+# The port budgets count from the mean clock arrival at the registers, which
+# at_mean_arrival gives only once the tree exists. SDC_FILE is gone at this
+# step, so the path comes as PROJECT_SDC.
+set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
 # Repair on the built tree
