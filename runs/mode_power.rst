@@ -71,3 +71,26 @@ transitions a second (2.712 ns), and ``clk_nb`` at 1.475e9 (1.356 ns). The
 bench has no setting for a ``clk_orx`` period of its own. None was added,
 since it would change the sign-off's bench after the release for this one
 figure.
+
+Release 1.2
+-----------
+
+The same two checks ran on the release 1.2 layout (build folder of the
+release 1.2 run, layout of d6de143), side by side, in about 6 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Wideband window
+     - Narrowband window
+   * - Verdict of the ``power`` check
+     - pass, 6 of 6 items
+     - fail, 5 of 6 items (``period/clk_orx``, as above)
+   * - Total
+     - 54.62 mW
+     - 42.72 mW
+
+The narrowband total is the check's item line (``42.72 mW on the run
+test=rate_switch, mode narrowband``), and ``scripts/power_table.py`` on its
+``instances.tsv`` gives the same sum with the stated 8.4 mW.
