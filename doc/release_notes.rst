@@ -1,34 +1,217 @@
 Typhoon-DPD release notes
 =========================
 
-Release 1.1 lowers the power of the sign-off's workload run from 94.0 mW to
-68.2 mW at the same function, modes and outline as release 1.0. Release 1.0
-stays buildable from its commit, 91c01ab, and its notes follow those of
-release 1.1 as they were released.
+Release 1.2 mends two faults in function and one constraint, and brings the
+starting utilization back to the specification's 52% at the power of release
+1.1. Releases 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable from their
+commits, and their notes follow as they were released.
 
-Toward release 1.2
-------------------
+Release 1.2
+-----------
 
-Release 1.2 is not released yet. Since release 1.1 the limits hold the
-workload run's power at 70.0 mW at most, and the following has changed:
+Release 1.2 is commit d6de143. It mends two faults in function and one
+constraint that was looser than its own rule, and it carries the gates for
+the enabled register groups behind the unit gates, which bring the starting
+utilization back to the specification's 52%. The block was laid out once
+with all of them. ``make release`` on dee536e ended in ``SIGNOFF FAIL`` with
+two misses, shift-mode hold and clock slew, both listed in
+``signoff/pending`` (26 checks passed; failed: ``slack``, ``clocks``), and
+every own check passed. Release 1.2 is therefore not signed off.
 
-- Synthesis gives each group of eight or more registers that share an enable
-  behind the capture, correlator and solver gates a gate of its own from the
-  core clock, opened by the unit's enable ANDed with the group's, in place of
-  multiplexers. A step proves the result equal to the netlist with
-  multiplexers. Its reason is release 1.1's listed utilization miss.
-- The clock-tree step hangs at most four gates on a net and swaps the clock
-  mux's join to an OR3x1, which passes a falling edge 5 ps sooner after a
-  rising one, and stops on a gate below another gate.
-- ``make clock-gate-report`` reads the gates' enable slack and the duty-cycle
-  loss along the clock path, and ``scripts/area_table.py`` gives area by unit
-  and class.
+The layout was built in one build folder that started empty, each stage
+kept or run again by the content of its inputs. Synthesis, floorplan and
+placement ran on a fresh clone of f40b8d5, and the clock tree and every stage
+after it on d6de143, which changes only the clock-tree step's inputs (the
+make reported ``cts inputs changed`` and no other stage). The layout's
+figures had moved from release 1.1's record, so ``signoff run --record`` ran
+first with the checks whose figures moved (bench, size, slack, power,
+constrained, exceptions and placement), ``runs/signoff.csv`` was committed
+with the pending row in dee536e, and ``make release`` then ran on dee536e,
+whose other files equal d6de143's (``runs/release12_run.rst``). A dry run of ``.ci/run`` passed on a fresh
+clone of f40b8d5 with an empty home folder in 49 minutes; the commits after
+it add the unit benches, which passed on a fresh clone of 7f02343 in a
+clean environment, the clock-tree step, records and documents.
 
-Trial G of ``runs/area_recovery.rst`` starts at 52.04% and drew 67.8 mW on
-its routed database before any ECO. Open before the release: its tree read
-350.6 ps of insertion from ``clk_nb`` and 31.3 ps of port spread with
-placement parasitics, the full flow and sign-off have not run, and the
-items of release 1.1 below still stand apart from the utilization miss.
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Where
+   * - limits
+     - ``power_mw`` at most 70.0 mW; the top-level bench and its cases are
+       unchanged
+     - ``signoff/typhoon_dpd.limits.toml``
+   * - RTL, CFR
+     - the CFR multiply sums in A_WIDTH + 17 bits, so a pulse term above
+       1.0 less a delayed sample of the other sign saturates instead of
+       wrapping; the feedback gain multiplies keep their 18-bit product
+     - ``rtl/cfr_multiply.sv``, ``rtl/orx_fifo.sv``
+   * - RTL, resets
+     - ``stop_rst_n``, a reset synchronizer on ``mux_clear_n``, clears
+       ``dac_valid`` at once when both resets are low, since the core clock
+       stops then; ``dac_valid`` is an asynchronous flop outside the scan
+       chains
+     - ``rtl/reset_control.sv``, ``rtl/output_stage.sv``
+   * - constraints
+     - the ``pclk`` crossings with the idle leg are bounded by the idle
+       leg's period, 1000 ps in narrowband (was 1356.3 ps)
+     - ``constraints/rate_mode.tcl``, ``wideband.sdc``, ``narrowband.sdc``
+   * - synthesis
+     - each group of eight or more registers that share an enable behind the
+       capture, correlator and solver gates gets a gate of its own on the
+       core clock, opened by the unit's enable ANDed with the group's; an
+       equivalence step proves the result equal to the netlist with
+       multiplexers, and synthesis stops on a gate below a unit gate
+     - ``flow/synth.tcl``, ``flow/unit_gate_enables.py``
+   * - clock tree
+     - at most four gates on one net, the rest in groups behind a buffer;
+       the join swapped to an OR3x1; a gate below a gate stops the step
+       (FLW 938); early leaves get a buffer ahead of their loads
+     - ``flow/clock_tree_post.tcl``, ``flow/clock_leaf_balance.tcl``
+   * - tests
+     - ``wide_window`` CFR case at one to three generators, the directed
+       block bench (``cfr_wrap``, ``resets``, ``power_up``) and the
+       crossing-bound check, each failing before its repair
+     - ``tests/unit/cfr``, ``tests/unit/block``, ``tests/unit/constraints``
+   * - reports
+     - ``make clock-gate-report`` (gate enable slack, duty cycle along the
+       clock path), ``scripts/area_table.py``
+     - ``Makefile``, ``scripts/``
+   * - documents
+     - the lane order of ``orx_data``, the loading's 32-bit intermediate,
+       the lag of ``CORE_RESET`` after ``rst_n``, the modem port during a
+       pending drain after ``rst_n``, settings written while in use, the
+       both-low reset, and the clock plan as it runs
+     - ``doc/``
+   * - review
+     - rows G-4 to G-9 (the gated groups) and RV-1 to RV-8 (the repairs)
+     - ``doc/design_review.rst``
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - power, workload run, typical corner
+     - 68.2 mW (limit 70.0)
+     - 68.2 mW
+   * - of it: macros (with the stated 8.4 mW), clock tree
+     - 21.9, 8.6 mW
+     - 21.8, 8.6 mW
+   * - ``rate_switch`` windows, wideband and narrowband
+     - 54.6, 42.7 mW
+     - 53.9, 42.2 mW
+   * - setup, all modes and corners
+     - +30.4 ps
+     - +23.0 ps
+   * - hold, all modes and corners
+     - -4.7 ps in shift mode (listed); +3.6 ps in the functional modes
+     - +6.6 ps
+   * - insertion, core skew, port spread
+     - 326.5, 61.3, 16.6 ps
+     - 315.2, 45.6, 14.6 ps
+   * - synthesized cells, placed cell area
+     - 137,874, 20,310.7 um2
+     - 143,650, 20,671.7 um2
+   * - starting utilization
+     - 52.16%
+     - 53.4% (listed miss)
+   * - hold buffers after the clock tree
+     - 4,197
+     - 4,322
+   * - wire length
+     - 681,913 um
+     - 691,515 um
+   * - worst slew (limit 320 ps), worst clock slew at the typical corner
+       (limit 60 ps)
+     - 262.1 ps, 61.8 ps (listed)
+     - 311.8 ps, within the limit
+   * - static IR drop, worst rail
+     - 1.10% (VSS, 7.72 mV)
+     - 0.92%
+
+Four figures are worse than release 1.1's. Hold in shift mode misses by
+4.7 ps and clock slew by 1.8 ps (below). Insertion and core skew grew by 11 and 16 ps and stay within
+their limits. On the built tree the latest registers are the north
+feed-through registers, the farthest from the clock root on the south edge,
+and a leaf behind the correlator gate came 22 ps before every other
+register until the leaf balance took the skew from 96 to 69.5 ps. Why the
+tree came out later than release 1.1's was not analysed further. Hold in
+the functional modes fell from +6.6 to +3.6 ps, at the Gram memory's write
+data.
+
+Open items, misses and checks not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds two rows, both caused by the leaf balance's
+buffers:
+
+- ``typhoon_dpd:slack:hold/shift/FF``, -4.7 ps on two input paths in shift
+  mode at the fast corner, ``ft_in[117]`` to ``u_feedthrough.north[117]``
+  and ``scan_in[3]`` to the SI of
+  ``u_correlator.u_magnitude.power_delay[0][24]``. The leaf balance put a
+  buffer ahead of both registers' leaves, and no flow stage times the shift
+  mode's tester budget, which holds the inputs 0 ns after the mean
+  ``scan_clk`` arrival. The flow's SDC times the ports against the PLL
+  clocks, and with the kit's clock-gate conditions (``when`` on ENA and SE)
+  its STA passes no ``scan_clk`` edge through the scan leg's gate, where the
+  sign-off drops those conditions. The mend is a hold buffer at each of the
+  two pins, which needs a route; a swap to a slower threshold voltage does
+  not reach the ``scan_in[3]`` path, whose only cell is already RVT.
+- ``typhoon_dpd:clocks:slew/*/TT``, 61.8 ps of clock slew at the typical
+  corner against at most 60 ps, on the 33 registers of one leaf
+  (``dpd_q[1]`` among them). The leaf balance drives each early leaf
+  through a ``BUFx4f_ASAP7_75t_SL``, too weak for 32 or 33 registers,
+  where the tree's own leaf buffers are ``BUFx16f``. A stronger buffer has
+  another footprint and needs a route as well.
+
+Release 1.2 is therefore not signed off. The next step is the balance with
+a ``BUFx16f`` and a shift-mode hold check in the flow, or an ECO on this
+layout that adds the two hold buffers and sizes up the balance buffers,
+followed by a route.
+
+Also open:
+
+- The leaf balance's messages FLW 980 to 984 reuse numbers of the ECO's
+  hold session and the final stage, which were left as they are so that
+  the release's clock-tree inputs stay those of d6de143.
+- ``flow/unit_gate_enables.py`` would drop the reset of an asynchronous
+  register behind a unit gate without an error (review row RV-3); none sits
+  there.
+- A restart after both resets needs PLL A running (RV-8), as the power-up
+  sequence of the integration notes has it. A both-low pulse shorter than a
+  ``pclk`` cycle in narrowband restarts the narrowband leg, which hands over
+  to wideband inside the flush (the review's simulation).
+- ``dac_valid`` is an asynchronous flop outside the scan chains; its data
+  input shows at the port in capture. ``dac_data`` and ``ft_out`` keep their
+  last words while both resets are low, as the interface now says.
+- ``shift.sdc`` bounds the leg status at 1000 ps for ``clk_nb`` as well,
+  tighter than one period of the faster clock, and
+  ``tests/unit/constraints`` does not read it.
+- FLW 938 (a gate below a gate in the clock-tree step) was not run on a bad
+  input. The gating bench was not run on the netlist (review row G-5), and
+  the scan-capture observability of the moved groups' enable logic (G-8) is
+  not measured.
+- Carried from release 1.1: the hold buffers behind ``ft_in`` and
+  ``orx_data``, the slew stage that only swaps threshold voltages, the ECO's
+  25 ps hold cost model, the narrowband window's ``clk_orx`` period item and
+  the five mutant survivors (``doc/testbench.rst``).
+- The unit gates are no longer sized up to ``ICGx5``, since no register
+  hangs on them directly.
+
+Views: ``make views`` and ``make check-views`` ran on the release 1.2 layout
+beside the sign-off, in about 20 minutes at two threads, and
+``make check-views`` passed 9 of 9 (``runs/release12_run.rst``). The ports,
+the pin order and the register map are release 1.0's.
+
 
 Release 1.1
 -----------

@@ -92,7 +92,7 @@ limit is judged on the routed and extracted tree (see Figures). The first
 two starts of the step in the flow stopped: once with EST-0104 at the first
 ``insert_buffer``, because the scan order ahead of it had rewired nets since
 the last estimate, and once at the second read of the SDC, which the SDC
-helpers refuse because an input delay with a reference pin can't be set
+procedures refuse because an input delay with a reference pin can't be set
 twice. d6de143 estimates before each round and runs the balance ahead of the
 one read of the built-tree SDC.
 
@@ -312,3 +312,51 @@ stated 8.4 mW, 68.17 mW in all; release 1.1's in ``runs/release11_run.rst``):
 The ``rate_switch`` windows read 54.62 mW (wideband) and 42.72 mW
 (narrowband, whose check fails its ``clk_orx`` period item as before;
 ``runs/mode_power.rst``).
+
+Clock slew
+----------
+
+The ``clocks`` check fails three items, one finding in the three modes::
+
+    fail slew/wideband/TT: 61.798 ps (at most 60), dpd_q[1]$_SDFF_PN1_/CLK; 32 of 18267 pins over
+
+All 32 pins are on one leaf of 33 registers, which
+``leaf_balance_514279``, a ``BUFx4f_ASAP7_75t_SL``, drives. The balance put
+that buffer on 20 leaves, 19 of them with 32 or 33 registers, where the
+tree's own leaf buffers are ``BUFx16f``. The 60 ps limit on clock pins is
+the sign-off's; the flow's slew stage reads the Liberty and SDC limits and
+found no pin over them. A stronger buffer has another footprint, so it
+needs a route as well, and the miss is listed in ``signoff/pending``.
+
+Sign-off
+--------
+
+``make release`` on dee536e (``signoff run --release`` beside the own
+checks) ran from 07:31 to 08:23 UTC, beside ``make views`` and
+``make check-views``. Its verdict::
+
+    SIGNOFF FAIL typhoon_dpd (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The checks that passed: ``size`` 2 of 2, ``structure`` 7 of 7,
+``placement`` 4 of 4, ``bench`` 19 of 19, ``design`` 14 of 14, ``equiv``
+6 of 6, ``coverage`` 3 of 3, ``lvs`` 7 of 7, ``grid`` 7 of 7, ``mutants``
+(the five survivors of ``doc/testbench.rst``), ``gatesim`` 24 of 24,
+``drc`` 3 of 3, ``macros`` 15 of 15, ``crossings`` 14 of 14, ``rtl`` 7 of
+7, ``power`` 6 of 6, ``parasitics`` 3 of 3, ``electrical`` 19 of 19,
+``corners`` 14 of 14, ``ir`` 2 of 2, ``exceptions`` 3 of 3,
+``constrained`` 26 of 26 and ``sdc`` 33 of 33; ``routing`` 5 of 5 (3,142 s, the longest); ``goals`` 5 of 5 (``power_mw`` 68.175 against at most 70.0) and ``record`` 19 of 19 within 2% of ``runs/signoff.csv``.
+``slack`` failed 1 of 72 items and ``clocks`` 3 of 27, the two listed
+misses above. The DRC deck ran on 92 of 456 windows and left 39,117 markers
+in 16 rules that stock blocks break too, and the SRAMs are black boxes in
+``drc`` and ``lvs``, as in release 1.1.
+
+The own checks all passed: the scan-shift simulation (18,252 flops in 16
+chains), the four-state simulation on RTL and final netlist, the rate-switch
+clock phases on RTL, final netlist and with routed delays (11,127 phases at
+the slow corner, none under 0.510 / 0.488 ns), the minimum pulse width in
+both rate modes at both corners, the clock report (above), the SLVT share
+(6.52%) and the floorplan check (no unlisted miss, 0 listed).
+
+``make views`` and ``make check-views`` ran beside the sign-off in about
+20 minutes at two threads: 9 of 9 checks passed, and ``pin_order.csv``
+equals the committed ``doc/pin_order.csv``.

@@ -174,6 +174,28 @@ without taps.
      - 0
      - 0 router violations
      - 23,584 with macros and taps, as the flow reports it
+   * - release 1.2, second start
+     - the repairs and the gated groups, f40b8d5, without the leaf balance
+     - clock tree, stopped: core skew 96.0 ps, port spread 30.5 ps,
+       insertion 355.3 ps with placement parasitics
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - release 1.2 run
+     - d6de143 (leaf balance), sign-off on dee536e
+     - GDS and ``make release``: ``SIGNOFF FAIL`` on ``slack`` (shift-mode
+       hold) and ``clocks`` (clock slew at the typical corner), both listed
+     - +30.4
+     - 0
+     - -4.7 ps (shift mode, fast corner, two input paths; listed);
+       +3.6 ps in the functional modes
+     - 0
+     - 0 router violations in both routes; ``drc`` 3 of 3, ``routing`` 5
+       of 5
+     - 20,311 placed
 
 The records of the runs that decided something are:
 
@@ -207,6 +229,10 @@ The records of the runs that decided something are:
   behind the unit gates: area by unit and class against releases 1.0 and
   1.1, clock-tree trials E to G, where the duty-cycle loss builds up, and
   trial G routed with its power.
+* ``runs/release12_run.rst``, the release 1.2 run: the repairs and their
+  tests before and after, the stopped start that led to the leaf balance,
+  the build, the sign-off with its shift-mode hold miss, and the power by
+  unit; ``runs/release12_routed.png``, its routed layout.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives

@@ -11,82 +11,112 @@ stopping the stream. It is one flat level, `typhoon_dpd`, in ASAP7 at 1.0 GHz,
 with seven SRAM macros and three modes (wideband, narrowband, scan shift) on one
 layout.
 
-![Routed design, release 1.1](runs/gated_routed.png)
+![Routed design, release 1.2](runs/release12_routed.png)
 
-The routed design of release 1.1, north up, drawn from the release GDS by
+The routed design of release 1.2, north up, drawn from the release GDS by
 `scripts/routed_picture.py`: M2 and M3 light blue, M4 green, M5 orange, M6
 red-orange (the wide east-west bands are the supply straps), M7 purple, M8
 and M9 straps hollow. The blank areas are the seven SRAM macros, whose GDS
-the kit leaves empty. `runs/routed.png` is release 1.0's, and
-`runs/placed.png` shows a placement by unit.
+the kit leaves empty. `runs/gated_routed.png` is release 1.1's,
+`runs/routed.png` release 1.0's, and `runs/placed.png` shows a placement by
+unit.
 
-Release 1.1 is **signed off**: `make release` (`make signoff` with the
-sign-off's release bars) on a clean checkout of f6d0879 ended in
-`SIGNOFF PASS` under `--release` (28 checks passed, none open; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults) and every own
-check of the project passed. That is the release run
-(`runs/release11_run.rst`). Its build folder was carried from the gated
-design's full runs, each stage kept or run again by the content of its
-inputs: synthesis to detailed routing on a fresh clone of b066dee with an
-empty build folder, the ECO on aa0767a, and the slew and final stages and
-the sign-off on f6d0879; every stage's inputs are equal at f6d0879, and a
-rebuild from an empty build folder at those files gave a byte-equal final
-database, DEF and netlist. A first
-attempt on 12c795b failed `routing`, `drc` and `lvs`, because its slew stage
-wrote the database after an extraction, which strips the router's patch
-shapes; f6d0879 fixes that (`runs/release11_run.rst`, First attempt).
-`doc/release_notes.rst` names what changed from release 1.0 and every open
-item. The design is flat, so there is one level, and its timing is flat
-timing. The figures below name the run that made them (see `runs/runs.rst`)
-and the commit that it read.
+Release 1.2 is **not signed off**. `make release` (`make signoff` with the
+sign-off's release bars) on a clean checkout of dee536e ended in
+`SIGNOFF FAIL` with two listed misses, shift-mode hold and clock slew (26
+checks passed; failed: `slack`, `clocks`; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults), and every own check of the project
+passed. That is the release run (`runs/release12_run.rst`). Its layout was
+built in one build folder that started empty: synthesis to placement on
+f40b8d5 and the clock tree onward on d6de143, whose changes touch only the
+clock-tree step; dee536e adds the renewed `runs/signoff.csv` and the two
+`signoff/pending` rows. The figures below name the run that made them (see
+`runs/runs.rst`) and the commit that it read.
 
-Release 1.1 draws **68.2 mW** in the sign-off's workload run, against
-94.0 mW in release 1.0 and the limits' goal of at most 84.5 mW, at the same
-function, modes and outline. Release 1.0 (91c01ab) stays signed off and
-buildable from its commit; the release 1.0 column below is from its release
-run (`runs/release_run.rst`), and the run column names the release 1.1
-run.
+Release 1.2 mends two faults in function and one constraint (see Release
+1.2 below) and brings the starting utilization back to the specification's
+52% in release 1.0's outline. Releases 1.1 (f6d0879) and 1.0 (91c01ab) stay
+buildable from their commits; their columns below are from their release
+runs (`runs/release11_run.rst`, `runs/release_run.rst`), and the run column
+names the release 1.2 run.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run, commit |
-|---|---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | sign-off bench, release 1.1 run, f6d0879 |
-| Throughput | 1 sample per cycle | 1.000 | 1.000 | sign-off bench `workload`, same |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | sign-off bench `workload`, same |
-| Solve | reported | 16,306 cycles | 16,306 | sign-off bench `workload`, same |
-| Power, workload run | reported; goal at most 84.5 mW | 68.2 mW (wideband, typical corner; 21.8 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.6 mW in the clock tree) | 94.0 mW (38.9 macros, 12.6 clock tree) | `signoff run --release`, release 1.1 run, f6d0879 |
-| Power, `rate_switch` windows | reported | 53.9 mW wideband, 42.2 mW narrowband (the narrowband check failed its `clk_orx` period item, as in release 1.0; `runs/mode_power.rst`) | 87.4, 66.9 mW | `signoff run signoff/power_*.toml --only power` on the release 1.1 layout, f6d0879 |
-| Cells | estimated at about 50,000; limit 275,000 | 143,650 synthesized (134,719 as the `size` check counts them against the limit) | 137,188 (129,142) | release 1.1 run, f6d0879 |
-| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | `signoff run` goals, same |
-| Setup, all modes and corners, extracted | not negative | +23.0 ps (wideband, slow corner, `u_orx_fifo.read_pointer[1]` to `u_orx_fifo.sample_i[9]`) | +18.9 ps | `signoff run --release`, same |
-| Hold, all modes and corners, extracted | not negative | +6.6 ps (every mode, fast corner, a scan path in `u_correlator`) | +2.5 ps | same |
-| Slew, capacitance | within Liberty and SDC limits | pass (worst slew 311.8 ps against 320 ps) | pass | same |
-| Insertion from either PLL pin | at most 350 ps | 315.2 ps from `clk_wb`, 316.4 ps from `clk_nb` | 327.0, 328.1 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
-| Core skew | at most 80 ps | 45.6 ps | 59.7 ps | same |
-| Port registers from their mean | within 30 ps | 14.6 ps | 23.7 ps | same |
-| SLVT share | at most 35% of cells | 4.74% | 4.80% | `make check-slvt` on `6_final.odb`, same |
-| Starting utilization, aspect | 52%, 1.25 | **53.4%** (listed miss), 1.249 (core 181.764 x 227.070 um) | 51.98%, 1.249 | floorplan check, same |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 10,840 phases shorter than the steady wideband clock's (0.515 / 0.485 ns at the slow corner) | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
-| Static IR drop | at most 3% per rail | 0.88% VDD, 0.92% VSS (6.46 mV), worst at gain table 3 | 1.47%, 1.54% | `signoff run --release`, same |
-| Routing, DRC, LVS | clean | router 0 violations in both routes; DRC deck 3 of 3 and LVS 7 of 7 passed; the `routing` check passed 5 of 5 | clean | same |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Run, commit |
+|---|---|---|---|---|---|
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | sign-off bench, release 1.2 run, d6de143 |
+| Throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | sign-off bench `workload`, same |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | 58,910 | sign-off bench `workload`, same |
+| Solve | reported | 16,306 cycles | 16,306 | 16,306 | sign-off bench `workload`, same |
+| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.2 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.6 mW in the clock tree) | 68.2 mW (21.8 macros, 8.6 clock tree) | 94.0 mW (38.9 macros, 12.6 clock tree) | `signoff run`, release 1.2 run, d6de143 |
+| Power, `rate_switch` windows | reported | 54.6 mW wideband, 42.7 mW narrowband (the narrowband check failed its `clk_orx` period item, as in releases 1.0 and 1.1; `runs/mode_power.rst`) | 53.9, 42.2 mW | 87.4, 66.9 mW | `signoff run signoff/power_*.toml --only power` on the release 1.2 layout, d6de143 |
+| Cells | estimated at about 50,000; limit 275,000 | 137,874 synthesized (129,806 as the `size` check counts them against the limit) | 143,650 (134,719) | 137,188 (129,142) | release 1.2 run, d6de143 |
+| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | same outline | `signoff run` goals, same |
+| Setup, all modes and corners, extracted | not negative | +30.4 ps (wideband, slow corner, `u_correlator.choice_b[13]` to `u_correlator.b_difference[15]`) | +23.0 ps | +18.9 ps | `signoff run --release`, same |
+| Hold, all modes and corners, extracted | not negative | **-4.7 ps** in shift mode at the fast corner, 2 endpoints (listed miss, see below); +3.6 ps in wideband and narrowband (fast corner, the Gram memory's write data) | +6.6 ps | +2.5 ps | same |
+| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 262.1 ps against 320 ps); clock pins **61.8 ps** at the typical corner against 60 ps on one leaf of 33 registers (listed miss) | pass (311.8 ps against 320 ps) | pass | same |
+| Insertion from either PLL pin | at most 350 ps | 326.5 ps from `clk_wb`, 327.6 ps from `clk_nb` | 315.2, 316.4 ps | 327.0, 328.1 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
+| Core skew | at most 80 ps | 61.3 ps | 45.6 ps | 59.7 ps | same |
+| Port registers from their mean | within 30 ps | 16.6 ps | 14.6 ps | 23.7 ps | same |
+| SLVT share | at most 35% of cells | 6.52% | 4.74% | 4.80% | `make check-slvt` on `6_final.odb`, same |
+| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | **53.4%** (listed miss) | 51.98% | floorplan check, same |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.511 / 0.489 ns at the slow corner) | passed | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
+| Static IR drop | at most 3% per rail | 0.88% VDD, 1.10% VSS (7.72 mV) | 0.88% VDD, 0.92% VSS | 1.47%, 1.54% | `signoff run --release`, same |
+| Routing, DRC, LVS | clean | DRC deck 3 of 3, LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes | clean | clean | same |
 
-Release 1.1 misses the specification's 52% starting utilization: the outline
-stays at release 1.0's die, as the limits ask, while its gated RTL has about
-6,000 more cells (the registers behind the unit gates get multiplexers in
-place of gates of their own). Work toward release 1.2 gates each group of
-eight or more such registers from the core clock with the unit's enable
-ANDed in (`runs/area_recovery.rst`). Its trial synthesis has 137,577 cells
-and starts at 52.04%, so the miss is no longer listed in `signoff/pending`
-or `scripts/floorplan_misses.txt`, and its routed database drew 67.8 mW in
-the sign-off's power check before any ECO. Release 1.2 itself has not run
-yet, and that trial's tree read 350.6 ps of insertion and 31.3 ps of port
-spread with placement parasitics, just over the limits. The figures in the
-table above stay release 1.1's until the release 1.2 run replaces them.
+Release 1.2 misses two sign-off limits, both listed in `signoff/pending`
+and both caused by the buffers that the clock-tree step's leaf balance
+adds (`flow/clock_leaf_balance.tcl`).
+
+- Hold in shift mode is -4.7 ps at the fast corner on two input paths
+  (`ft_in[117]` and `scan_in[3]`). The balance delayed both registers'
+  leaves, and no stage of the flow times the shift mode's tester budget:
+  the flow's SDC times the ports against the PLL clocks, and with the kit's
+  clock-gate conditions its STA passes no `scan_clk` edge through the scan
+  leg's gate.
+- Clock slew is 61.8 ps at the typical corner against 60 ps on one leaf of
+  33 registers (`dpd_q[1]` among them), which the balance drives through a
+  `BUFx4f`, too weak for that load.
+
+Both need new cells and a route: a hold buffer at each of the two pins, and
+a stronger buffer on the balanced leaves (`doc/release_notes.rst`, Open
+items). Every other target is met, the starting utilization among them,
+which release 1.1 missed.
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
 setting nearest it, the RTL synthesizes to about 137,200 cells before the
-clock gating and 143,650 with it (`runs/synthesis_mapping.rst`,
-`runs/power_recovery.rst`), and no logic was cut or added to meet the
-estimate.
+clock gating, 143,650 with release 1.1's gating and 137,874 in release 1.2,
+whose enabled register groups have gates of their own in place of
+multiplexers (`runs/synthesis_mapping.rst`, `runs/power_recovery.rst`,
+`runs/area_recovery.rst`). No logic was cut or added to meet the estimate.
+
+## Release 1.2: repairs and area
+
+Release 1.2 mends two faults in function and one constraint, and brings the
+starting utilization back to the specification's 52%.
+
+- The CFR stage saturates where it wrapped. Generator 0 of each stage
+  subtracts the delayed sample inside its multiply, so with a window above
+  1.0 the sum needs 33 bits, and the 32-bit sum turned a large negative
+  output into +32,767. `rtl/cfr_multiply.sv` now sums in A_WIDTH + 17 bits.
+- With both resets low, `dac_valid` now falls at once. The clock mux stops
+  the core clock as soon as both are low, before the synchronous clear of
+  `dac_valid` gets an edge, so the DAC port kept a frozen word marked valid.
+  A reset synchronizer on the mux clear (`stop_rst_n`) clears `dac_valid`
+  asynchronously, and the core still takes its reset at the first edge
+  after the restart (review rows RV-1 to RV-8 in doc/design_review.rst).
+- In narrowband the `pclk` crossings with `clk_wb` are bounded at one
+  period of the faster clock, 1000 ps, as in the other modes.
+- Each group of eight or more registers that share an enable behind the
+  capture, correlator and solver gates has a gate of its own on the core
+  clock, with the unit's enable ANDed in, where release 1.1 gave them
+  multiplexers (`runs/area_recovery.rst`). The clock-tree step then puts a
+  buffer ahead of any leaf that the tree builder left early
+  (`flow/clock_leaf_balance.tcl`).
+
+Each repair has a test that failed before it: the `wide_window` case of
+`tests/unit/cfr/run_cfr.py`, the directed block bench `tests/unit/block`
+and the crossing-bound check `tests/unit/constraints`. `runs/release12_run.rst`
+records the run, the tests before and after, and the clock-tree start that
+was stopped for the leaf balance.
 
 ## Release 1.1: power
 
@@ -118,7 +148,7 @@ class and unit and the clock-tree trials that chose the gating;
 | `doc/implementation.rst` | flow, floorplan, power grid, Vt and clock plan |
 | `doc/integration.rst` | what the chain around the block provides, and the software sequence |
 | `doc/own_checks.rst` | the project's own checks, the hand-off views and their read-back checks |
-| `doc/release_notes.rst` | releases 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
+| `doc/release_notes.rst` | releases 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -160,7 +190,10 @@ beside a CI run and the views (`runs/release_run.rst`). For release 1.1,
 detailed routing took 54 minutes (peak 43.5 GB), the ECO about 75 minutes
 with its second route, the slew and final stages 11 minutes, and
 `signoff run --release` 64 minutes beside the own checks and the views
-(`runs/gated_full_run.rst`, `runs/release11_run.rst`). Each stage is keyed to the content of its inputs,
+(`runs/gated_full_run.rst`, `runs/release11_run.rst`). For release 1.2,
+synthesis took 12.5 minutes (its equivalence step 6.7 of them), the clock
+tree 17, detailed routing 57 (peak 42.6 GB), the ECO 86 with its second
+route and the slew and final stages 9 (`runs/release12_run.rst`). Each stage is keyed to the content of its inputs,
 so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
