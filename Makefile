@@ -59,8 +59,10 @@ CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_pla
   $(call config_section,Clock tree); $(call config_section,Repair)
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)
-ECO_INPUTS = cat flow/eco.tcl flow/eco_setup_list.tcl flow/eco_hold.tcl flow/eco_route.tcl; $(call config_section,ECO)
-SLEW_INPUTS = cat flow/eco_slew_extract.tcl flow/eco_slew.tcl
+ECO_INPUTS = cat flow/eco.tcl flow/eco_setup_list.tcl flow/eco_clock_slew.tcl flow/eco_hold.tcl flow/shift_mode.tcl \
+  flow/eco_route.tcl constraints/shift.sdc; $(call config_section,ECO)
+SLEW_INPUTS = cat flow/eco_slew_extract.tcl flow/eco_slew.tcl flow/eco_shift_check.tcl flow/shift_mode.tcl \
+  constraints/shift.sdc
 FINISH_INPUTS = cat flow/final_pre.tcl; $(call config_section,Finishing)
 
 $(eval $(call content_hash,synth,SYNTH_INPUTS))
@@ -111,18 +113,23 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 	touch $@
 
-# Timing ECO on the routed database, which becomes 5_route.odb, in three
-# sessions: setup, slew and hold with both corners (5_4_eco_repaired.odb and
-# the setup list), hold again with the fast corner alone (5_4_eco_hold.odb),
-# then the whole block routed again.
+# Timing ECO on the routed database, which becomes 5_route.odb, in four
+# sessions: clock slew, setup, slew and hold with both corners
+# (5_4_eco_repaired.odb and the setup list), hold again with the fast corner
+# alone in the functional mode (5_4_eco_hold.odb) and in the shift mode
+# (5_4_eco_shift.odb), then the whole block routed again.
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_hold.odb \
-	  $(RESULTS)/5_4_eco_setup.txt
+	  $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_4_eco_setup.txt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(RESULTS)/5_4_eco_repaired.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_hold
+	ECO_HOLD_MODE=functional $(ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=fast \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	test -s $(RESULTS)/5_4_eco_hold.odb
+	cp constraints/shift.sdc $(RESULTS)/5_4_shift.sdc
+	ECO_HOLD_MODE=shift $(ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=fast \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_hold
+	test -s $(RESULTS)/5_4_eco_shift.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
@@ -132,7 +139,8 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 # Slew and capacitance read again on the second route and mended by
 # threshold-voltage swaps, which move no wire (flow/eco_slew.tcl). The
 # wires are extracted in a session that writes no database
-# (flow/eco_slew_extract.tcl). The result becomes 5_route.odb.
+# (flow/eco_slew_extract.tcl). The shift mode's hold is then checked on it
+# (flow/eco_shift_check.tcl), and the result becomes 5_route.odb.
 $(STAMPS)/slew.done: $(STAMPS)/eco.done $(STAMPS)/slew.hash
 	rm -f $(RESULTS)/5_6_eco_slew.odb $(RESULTS)/5_6_eco_slew.spef
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew_extract.tcl \
@@ -140,6 +148,9 @@ $(STAMPS)/slew.done: $(STAMPS)/eco.done $(STAMPS)/slew.hash
 	test -s $(RESULTS)/5_6_eco_slew.spef
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
 	test -s $(RESULTS)/5_6_eco_slew.odb
+	cp constraints/shift.sdc $(RESULTS)/5_4_shift.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_check.tcl \
+	  RUN_LOG_NAME_STEM=5_6_eco_shift_check
 	cp $(RESULTS)/5_6_eco_slew.odb $(RESULTS)/5_route.odb
 	touch $@
 

@@ -132,6 +132,18 @@ export ECO_SETUP_LIST_LIMIT = 150
 export ECO_HOLD_BUFFER_COST = 25
 export ECO_HOLD_SETUP_FLOOR = 30
 export ECO_HOLD_ROUNDS = 3
+# Register clock pins are held under 75 ps of slew at the slow corner by
+# larger clock buffers (flow/eco_clock_slew.tcl): the typical corner, where
+# the limit of 60 ps applies, read 0.72 to 0.73 of the slow slew on
+# release 1.2's balance leaves.
+export ECO_CLOCK_SLEW_LIMIT = 75
+# Shift-mode hold from the tester inputs is repaired to 25 ps before the
+# second route (flow/eco_hold.tcl). On release 1.2 the path from ft_in[117]
+# read +13.4 ps on the first route and -4.7 ps on the second: the last net
+# to the register, 17.7 fF at first, came out at 10.8 fF. The slew stage
+# then checks the shift mode again on the second route
+# (flow/eco_shift_check.tcl).
+export ECO_SHIFT_INPUT_HOLD_MARGIN = 25
 
 # Finishing
 # The kit has no metal-fill rules in the flow, so only filler cells fill the

@@ -34,6 +34,7 @@ proc report_state { stage } {
 }
 
 source [file join [file dirname [file normalize [info script]]] eco_setup_list.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_clock_slew.tcl]
 
 # Timing before
 extract_wires $spef
@@ -83,6 +84,9 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 read_spef $spef
 global_route -start_incremental
+
+# Clock slew first, so that the repair times the leaves as they will be
+repair_clock_slew $::env(ECO_CLOCK_SLEW_LIMIT)
 
 # Repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose

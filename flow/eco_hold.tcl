@@ -10,8 +10,39 @@
 # It cannot read slow-corner setup, so it mends hold only by a buffer in front
 # of the failing endpoint pin, where the delay reaches no other endpoint, and
 # only where the setup list written by flow/eco.tcl leaves room for it.
+#
+# It runs twice, as ECO_HOLD_MODE says:
+# - functional: the implementation SDC, on flow/eco.tcl's database.
+# - shift: the shift mode's SDC (constraints/shift.sdc, copied to the results
+#   as 5_4_shift.sdc) with the libraries of flow/shift_mode.tcl, on the
+#   functional session's database. On release 1.2 no stage timed the shift
+#   mode, and the sign-off read -4.7 ps of shift hold from ft_in[117] and
+#   -1.1 ps from scan_in[3]. Paths from the tester inputs are repaired to
+#   ECO_SHIFT_INPUT_HOLD_MARGIN, the others to the functional margins.
+set mode [expr { [info exists ::env(ECO_HOLD_MODE)] ? $::env(ECO_HOLD_MODE) : "" }]
+if { $mode == "functional" } {
+  set input_db 5_4_eco_repaired.odb
+  set input_sdc 5_1_grt.sdc
+  set output_db 5_4_eco_hold.odb
+  set buffer_prefix eco_fast_hold
+} elseif { $mode == "shift" } {
+  set input_db 5_4_eco_hold.odb
+  set input_sdc 5_4_shift.sdc
+  set output_db 5_4_eco_shift.odb
+  set buffer_prefix eco_shift_hold
+
+  source [file join [file dirname [file normalize [info script]]] shift_mode.tcl]
+  shift_mode_libraries
+} else {
+  utl::error FLW 864 "ECO_HOLD_MODE must be functional or shift, not '$mode'"
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+if { $mode == "functional" } {
+  load_design $input_db $input_sdc
+} else {
+  load_shift_mode $input_db 5_4_eco_input.spef $input_sdc
+}
 
 set corners [sta::get_scenes]
 if { $corners != "fast" } {
@@ -28,6 +59,9 @@ set setup_floor $::env(ECO_HOLD_SETUP_FLOOR)
 # Slow-corner delay charged for each buffer: a BUFx2 with its short net
 set buffer_cost $::env(ECO_HOLD_BUFFER_COST)
 set rounds $::env(ECO_HOLD_ROUNDS)
+# Shift-mode paths from the tester inputs keep a larger margin: the second
+# route moved one of them by 18 ps on release 1.2 (see flow/config.mk)
+set input_hold_margin $::env(ECO_SHIFT_INPUT_HOLD_MARGIN)
 set setup_file $::env(RESULTS_DIR)/5_4_eco_setup.txt
 
 # Parasitics: unchanged nets from the routed block's extraction, new and
@@ -59,9 +93,10 @@ if { $setup_limit == "" || $listed != [dict size $setup_slack] } {
   utl::error FLW 983 "$setup_file is incomplete: limit '$setup_limit', $listed endpoints announced, [dict size $setup_slack] read"
 }
 
-proc report_hold { stage } {
-  puts "== $stage (fast corner alone)"
+proc report_hold { stage mode } {
+  puts "== $stage ($mode mode, fast corner alone)"
   report_worst_slack -min -digits 1
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   report_tns -min -digits 1
 }
 
@@ -72,9 +107,9 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-report_hold "before"
+report_hold "before" $mode
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 984 [format "Hold with the fast corner alone: %.1f ps" $hold_slack]
+utl::info FLW 984 [format "Hold in %s mode with the fast corner alone: %.1f ps" $mode $hold_slack]
 
 # Buffers in front of failing pins, in rounds. The names of the failing pins
 # are taken first in each round, since every insertion invalidates the paths.
@@ -98,6 +133,18 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     }
     if { ![dict exists $hold_pins $name] || $slack < [dict get $hold_pins $name] } {
       dict set hold_pins $name $slack
+    }
+  }
+  # Paths from the tester inputs in the shift mode, each call's paths read
+  # before the next call, which frees them
+  if { $mode == "shift" } {
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -slack_max $input_hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+      set name [get_full_name [$path_end pin]]
+      set slack [get_property $path_end slack]
+      if { ![dict exists $hold_pins $name] || $slack < [dict get $hold_pins $name] } {
+        dict set hold_pins $name $slack
+      }
     }
   }
   if { $hold_pins == {} } {
@@ -129,19 +176,21 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     }
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
-      -buffer_name eco_fast_hold_$total -net_name eco_fast_hold_net_$total
+      -buffer_name ${buffer_prefix}_$total -net_name ${buffer_prefix}_net_$total
+    utl::info FLW 870 [format "Round %d: %s at %.1f ps, buffer %s_%d" $round $name $slack $buffer_prefix $total]
     dict set added $name [expr { $count + 1 }]
     incr patched
     incr total
   }
-  utl::info FLW 987 "Round $round: [dict size $hold_pins] endpoints under $hold_margin ps ($macro_hold_margin ps at SRAM pins), $patched buffers"
+  set margins "$hold_margin ps ($macro_hold_margin ps at SRAM pins[expr { $mode == "shift" ? ", $input_hold_margin ps from inputs" : "" }])"
+  utl::info FLW 987 "Round $round: [dict size $hold_pins] endpoints under $margins, $patched buffers"
   if { $patched == 0 } {
     break
   }
 }
-report_hold "repaired"
-utl::info FLW 988 [format "Hold buffers with the fast corner alone: %d at %d pins, hold now %.1f ps" \
-  $total [dict size $added] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_hold "repaired" $mode
+utl::info FLW 988 [format "Hold buffers in %s mode with the fast corner alone: %d at %d pins, hold now %.1f ps" \
+  $mode $total [dict size $added] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Legal placement of the new cells, every other cell locked
 set locked {}
@@ -162,4 +211,4 @@ if { $locked_placement } {
 }
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+orfs_write_db $::env(RESULTS_DIR)/$output_db

@@ -1,8 +1,8 @@
 # Routing after the timing ECO
 # flow/eco.tcl removed every signal wire, so the whole block is routed again,
-# with the hold buffers of flow/eco_hold.tcl.
+# with the hold buffers of both flow/eco_hold.tcl sessions.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_hold.odb 5_1_grt.sdc
+load_design 5_4_eco_shift.odb 5_1_grt.sdc
 
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
