@@ -37,10 +37,13 @@ Running the flow
    * - ``make route``
      - detailed routing, antenna repair and filler cells
    * - ``make eco``
-     - the timing ECO on the routed database (``flow/eco.tcl``)
+     - the timing ECO on the routed database (``flow/eco.tcl``, then
+       ``flow/eco_hold.tcl`` in the functional and the shift mode, then
+       ``flow/eco_route.tcl``)
    * - ``make slew``
      - slew and capacitance on the second route, by threshold-voltage swaps
-       (``flow/eco_slew_extract.tcl``, then ``flow/eco_slew.tcl``)
+       (``flow/eco_slew_extract.tcl``, then ``flow/eco_slew.tcl``), then the
+       shift mode's hold (``flow/eco_shift_check.tcl``)
    * - ``make final``
      - metal fill, the final report, netlist, DEF and SPEF, then the GDS
    * - ``make ci-flow``
@@ -558,8 +561,8 @@ ECO
 ---
 
 ``flow/eco.tcl`` runs on the routed database before the final stage. It
-extracts the wires, reads them at both corners with both PLL legs clocked, and
-repairs setup under 20 ps, hold under 12 ps and any slew or capacitance over
+extracts the wires, reads them at both corners with both PLL legs clocked,
+mends clock slew first (below), and repairs setup under 20 ps, hold under 12 ps and any slew or capacitance over
 its limit. The closure run repaired hold to 5 ps, and after the block was
 routed again sign-off read one scan path 5.6 ps slower, hence the 12 ps.
 Release 1.0's sign-off read 16.4 ps less setup slack (+18.9 ps) than its ECO
@@ -598,14 +601,71 @@ in trials (``runs/closure_run.rst``). The route runs in a session of its own
 (``flow/eco_route.tcl``), since the router alone needs about 40 GB. The stage
 writes ``5_4_eco.odb``, which the final stage takes as the routed database.
 Since the first session's hold view is not the sign-off's, the block always
-goes through the hold session and the second route, even when the first
+goes through the hold sessions and the second route, even when the first
 session finds nothing to repair.
 
-Both sessions put a hold buffer at the endpoint pin's own location. They
+Clock slew
+~~~~~~~~~~
+
+``repair_design`` leaves clock nets alone, and the tree step judges them on
+estimated wires. ``flow/eco_clock_slew.tcl``, called by ``flow/eco.tcl``
+before the repair, gives each buffer that drives a register clock pin over
+``ECO_CLOCK_SLEW_LIMIT`` (75 ps at the slow corner) the next larger buffer of
+its threshold voltage (BUFx4f, BUFx6f, BUFx12f, BUFx16f, BUFx24), and stops
+the flow if a pin stays over the limit or its driver is no such buffer. The
+sign-off's limit is 60 ps at the typical corner; on release 1.2's balance
+leaves the typical slew was 0.72 to 0.73 of the slow one, so 75 ps stands
+for about 54 ps. That layout missed the limit at 61.8 ps on the 33 registers
+behind one BUFx4f of the leaf balance (85.4 ps at the slow corner); on its
+final database the step resized only that buffer, to a BUFx6f. The repair
+that follows times the leaves with their new buffers.
+
+Shift-mode hold
+~~~~~~~~~~~~~~~
+
+The implementation SDC times the ports against the PLL clocks, so the shift
+mode's tester budget (inputs held 0 ps after the mean ``scan_clk`` arrival,
+``constraints/shift.sdc``) is timed only by sessions that read the shift SDC.
+Release 1.2 had none, and its sign-off read -4.7 ps of shift hold from
+``ft_in[117]`` and -1.1 ps from ``scan_in[3]``. ``flow/shift_mode.tcl`` sets
+up such a session in two ways that the functional sessions don't need:
+
+* The kit's clock gates carry ``when : "(ENA) + (!ENA * SE)"`` on their clock
+  arcs, under which OpenSTA passes no clock edge through a gate whose ENA or
+  SE is held at 1, so ``scan_clk`` would reach no register through the scan
+  leg's gate. The sign-off reads the sequential libraries without those
+  lines, and the session reads run-time copies without them, written to the
+  objects folder. It stops if a sequential library has no such line.
+* The shift SDC takes each port budget from the register at the mean
+  ``scan_clk`` arrival when it is read, so the session reads the wires before
+  the SDC; ``load_design`` reads them after it, and the mean then came from
+  unloaded nets.
+
+On release 1.2's final database such a session read -4.7 ps at
+``ft_in[117]``, the sign-off's figure. ``flow/eco_hold.tcl`` runs a second
+time with ``ECO_HOLD_MODE=shift`` after the functional hold session, with the
+same buffers, margins and setup list, and holds the paths from the tester
+inputs to ``ECO_SHIFT_INPUT_HOLD_MARGIN`` (25 ps): on release 1.2 the path
+from ``ft_in[117]`` read +13.4 ps on the first route and -4.7 ps on the
+second, where the last net to the register came out at 10.8 fF instead of
+17.7 fF. On release 1.2's database before the second route the session put
+243 buffers at 229 pins, most of them on the north feed-through inputs.
+After the second route, ``flow/eco_shift_check.tcl`` reads the slew stage's
+database in the shift mode and stops the flow on any endpoint under 0 ps;
+on release 1.2's slew database it stopped with FLW-0872 (2 endpoints,
+-4.7 ps).
+
+Hold buffer placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The hold sessions put a hold buffer at the endpoint pin's own location. They
 once used the endpoint instance's origin, which for an SRAM is its lower
 left corner: buffers for Gram write-data pins went up to 60 um from their
 pins, and the sign-off read -92 ps of setup there
 (``runs/gated_full_run.rst``).
+
+Slew on the second route
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second route can make a net longer than the ECO judged it. ``make slew``
 then extracts the second route (``flow/eco_slew_extract.tcl``), and

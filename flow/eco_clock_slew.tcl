@@ -63,8 +63,10 @@ proc repair_clock_slew { limit } {
       }
       utl::info FLW 876 [format "Round %d: %s from %s to %s, clock slew %.1f ps" $round [$inst getName] \
         $master [$larger getName] $slew]
-      # The sizer's own swap, so the timer follows the new cell
-      replace_cell [$inst getName] [$larger getName]
+      # A database swap, as in flow/eco_slew.tcl: the timer follows it, and the
+      # net keeps its extracted wire. The sizer's replace_cell stopped with
+      # EST-0104 here, between the global route's estimate and the SPEF.
+      $inst swapMaster $larger
       incr resized
     }
   }
