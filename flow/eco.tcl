@@ -62,6 +62,13 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
+# Clock slew first, on the extracted wires, so that the repair times the
+# leaves as they will be. It runs before the global route's estimate: with
+# that estimate and the SPEF read over it, the timer stopped with EST-0104
+# after the first swap. A resized buffer keeps its old master in the list
+# above, so it moves with the new cells.
+repair_clock_slew $::env(ECO_CLOCK_SLEW_LIMIT)
+
 # Global routes for the repair
 # The repair estimates each net that it changes from its global route, and
 # the router adds nothing to nets that keep their detailed wires. Patching
@@ -85,8 +92,6 @@ estimate_parasitics -global_routing
 read_spef $spef
 global_route -start_incremental
 
-# Clock slew first, so that the repair times the leaves as they will be
-repair_clock_slew $::env(ECO_CLOCK_SLEW_LIMIT)
 
 # Repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose

@@ -64,8 +64,7 @@ proc repair_clock_slew { limit } {
       utl::info FLW 876 [format "Round %d: %s from %s to %s, clock slew %.1f ps" $round [$inst getName] \
         $master [$larger getName] $slew]
       # A database swap, as in flow/eco_slew.tcl: the timer follows it, and the
-      # net keeps its extracted wire. The sizer's replace_cell stopped with
-      # EST-0104 here, between the global route's estimate and the SPEF.
+      # net keeps its extracted wire.
       $inst swapMaster $larger
       incr resized
     }
