@@ -6,6 +6,44 @@ starting utilization back to the specification's 52% at the power of release
 1.1. Releases 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable from their
 commits, and their notes follow as they were released.
 
+After release 1.2: ECO steps for its two misses (not released)
+--------------------------------------------------------------
+
+Release 1.2's misses, shift-mode hold and clock slew, come from the leaf
+balance, and no flow stage timed either. The ECO stage now mends both on the
+routed database (``doc/implementation.rst``, ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Where
+   * - clock slew
+     - a buffer that drives register clock pins over 75 ps at the slow
+       corner takes the next larger buffer of its threshold voltage, before
+       the ECO's repair; the flow stops if a pin stays over
+     - ``flow/eco_clock_slew.tcl``, ``flow/eco.tcl``
+   * - shift-mode hold
+     - a second hold session in the shift mode before the second route,
+       with run-time copies of the sequential libraries without the clock
+       gates' ``when`` lines and the wires read before the SDC; paths from
+       the tester inputs are held to 25 ps
+     - ``flow/shift_mode.tcl``, ``flow/eco_hold.tcl``
+   * - shift-mode check
+     - the slew stage stops the flow on any shift-mode endpoint under 0 ps
+       on the second route
+     - ``flow/eco_shift_check.tcl``
+
+Each was run on release 1.2's layout: the steps read the sign-off's
+-4.7 ps and resized only ``leaf_balance_514279``, and the clock slew step
+(on a 5 ps limit) and the check (on release 1.2's slew database) each
+stopped the flow on a bad input. No layout with them has been through the
+sign-off yet: the first ECO run on release 1.2's routed database
+(``runs/eco_misses.rst``) had not finished when these notes were written.
+RTL, constraints, the clock tree and every stage before the ECO are
+release 1.2's.
+
 Release 1.2
 -----------
 

@@ -233,6 +233,9 @@ The records of the runs that decided something are:
   tests before and after, the stopped start that led to the leaf balance,
   the build, the sign-off with its shift-mode hold miss, and the power by
   unit; ``runs/release12_routed.png``, its routed layout.
+* ``runs/eco_misses.rst``, the probes on release 1.2's layout that set the
+  ECO's clock slew and shift-mode hold steps, their runs on bad inputs, and
+  the ECO run on release 1.2's routed database.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives

@@ -81,6 +81,18 @@ a stronger buffer on the balanced leaves (`doc/release_notes.rst`, Open
 items). Every other target is met, the starting utilization among them,
 which release 1.1 missed.
 
+Since release 1.2 the flow's ECO stage mends both causes on the routed
+database: it gives any clock buffer whose register pins are over 75 ps of
+slew at the slow corner a larger buffer (`flow/eco_clock_slew.tcl`), and it
+repairs and checks hold in the shift mode, with the kit's sequential
+libraries read as the sign-off reads them (`flow/shift_mode.tcl`,
+`flow/eco_hold.tcl`, `flow/eco_shift_check.tcl`). On release 1.2's layout
+these steps read the sign-off's -4.7 ps and resized only the one balance
+buffer over the limit. Their first ECO run on release 1.2's routed database
+had not finished when this was written, so no layout with them has been
+signed off; `runs/eco_misses.rst` records the probes, the bad-input runs
+and how far that run got.
+
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
 setting nearest it, the RTL synthesizes to about 137,200 cells before the
 clock gating, 143,650 with release 1.1's gating and 137,874 in release 1.2,
