@@ -39,8 +39,11 @@ Each was run on release 1.2's layout: the steps read the sign-off's
 -4.7 ps and resized only ``leaf_balance_514279``, and the clock slew step
 (on a 5 ps limit) and the check (on release 1.2's slew database) each
 stopped the flow on a bad input. No layout with them has been through the
-sign-off yet: the first ECO run on release 1.2's routed database
-(``runs/eco_misses.rst``) had not finished when these notes were written.
+sign-off yet. Their ECO run on release 1.2's routed database (93d8764,
+``runs/eco_misses.rst``) reached the final stage with 0 router violations,
+and the flow read +7.1 ps of shift-mode hold on its second route, where
+release 1.2 read -4.7 ps; its clock slew at the typical corner has not been
+read.
 RTL, constraints, the clock tree and every stage before the ECO are
 release 1.2's.
 

@@ -150,3 +150,41 @@ stamps (``eco inputs changed``), at 8 threads.
 * 93d8764 runs the step right after the extraction, where the session holds
   the SPEF alone, as the slew stage does. The step then resized the same
   buffer and the session went on to the global route.
+
+The third start, on 93d8764, ran through the slew stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time
+     - Figures
+   * - ``flow/eco.tcl``
+     - 15 min
+     - routed setup +14.7 ps, hold +1.3 ps, both corners; ``leaf_balance_514279``
+       to ``BUFx6f`` (85.2 ps at the slow corner); after repair setup
+       +26.1 ps, hold +12.0 ps; 350 cells added, resized or moved; 1,244
+       endpoints in the setup list
+   * - ``flow/eco_hold.tcl``, functional
+     - 2 min
+     - +9.9 ps before, 149 buffers at 143 pins, +12.0 ps after
+   * - ``flow/eco_hold.tcl``, shift
+     - 2 min
+     - +10.7 ps before, 243 buffers at 229 pins in two rounds, +12.0 ps
+       after (as on release 1.2's own database above)
+   * - ``flow/eco_route.tcl``
+     - 75 min, up to 41.2 GB
+     - 0 violations, 682,173 um
+   * - slew stage
+     - 5 min
+     - 0 pins over a slew or capacitance limit, 0 swaps; setup +27.9 ps,
+       hold +6.3 ps with both corners
+   * - ``flow/eco_shift_check.tcl``
+     - 2 min
+     - shift-mode hold +7.1 ps at the fast corner, worst at the SI of
+       ``ft_out[76]``; the Gram's ``wd_in[86]`` at +8.2 ps
+
+So on the second route the flow reads the shift mode at +7.1 ps where
+release 1.2 read -4.7 ps. The final stage had started and the sign-off had
+not been run when this record was written, so the clock slew at the typical
+corner and every other figure of this layout are not read yet.

@@ -88,10 +88,11 @@ repairs and checks hold in the shift mode, with the kit's sequential
 libraries read as the sign-off reads them (`flow/shift_mode.tcl`,
 `flow/eco_hold.tcl`, `flow/eco_shift_check.tcl`). On release 1.2's layout
 these steps read the sign-off's -4.7 ps and resized only the one balance
-buffer over the limit. Their first ECO run on release 1.2's routed database
-had not finished when this was written, so no layout with them has been
-signed off; `runs/eco_misses.rst` records the probes, the bad-input runs
-and how far that run got.
+buffer over the limit. Their ECO run on release 1.2's routed database
+(93d8764) reached the final stage: the second route had 0 violations and the
+flow read +7.1 ps of shift-mode hold on it. The sign-off has not been run on
+that layout, so it is not signed off and the release 1.2 column stands;
+`runs/eco_misses.rst` records the probes, the bad-input runs and that run.
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
 setting nearest it, the RTL synthesizes to about 137,200 cells before the
