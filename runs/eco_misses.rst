@@ -173,7 +173,7 @@ The third start, on 93d8764, ran through the slew stage:
      - +10.7 ps before, 243 buffers at 229 pins in two rounds, +12.0 ps
        after (as on release 1.2's own database above)
    * - ``flow/eco_route.tcl``
-     - 75 min, up to 41.2 GB
+     - about 75 min; 41.2 GB seen in its second optimization iteration
      - 0 violations, 682,173 um
    * - slew stage
      - 5 min
