@@ -208,7 +208,10 @@ Resets
      - both mux legs are turned off asynchronously, which stops the core clock,
        and ``dac_valid`` falls at once. As soon as either reset rises, the
        wideband leg is enabled through its synchronizer and the core takes its
-       reset at the first core edge. This is the power-up case.
+       reset at the first core edge. A pulse that ends before the next
+       ``pclk`` edge in narrowband leaves the select set, so the narrowband
+       leg runs first, for up to one ``pclk`` cycle with the core in reset,
+       and then hands over to the wideband leg. This is the power-up case.
 
 While the core is in reset or flushing, an APB access to a core register ends
 at once with ``apb_pslverr`` and has no effect. ``CORE_RESET`` and this refusal

@@ -228,9 +228,7 @@ Also open:
   register behind a unit gate without an error (review row RV-3); none sits
   there.
 - A restart after both resets needs PLL A running (RV-8), as the power-up
-  sequence of the integration notes has it. A both-low pulse shorter than a
-  ``pclk`` cycle in narrowband restarts the narrowband leg, which hands over
-  to wideband inside the flush (the review's simulation).
+  sequence of the integration notes has it.
 - ``dac_valid`` is an asynchronous flop outside the scan chains; its data
   input shows at the port in capture. ``dac_data`` and ``ft_out`` keep their
   last words while both resets are low, as the interface now says.

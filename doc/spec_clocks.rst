@@ -192,7 +192,7 @@ are low.
      - not touched
    * - both low
      - both legs off at once
-     - select and rate cleared
+     - select and rate cleared at the next ``pclk`` edge
      - idle, reset values
      - ``dac_valid`` low at once, reset at the first edge after the restart
 
@@ -201,7 +201,10 @@ After ``presetn`` alone is released in narrowband, ``RATE_CTRL`` reads 0 while
 normal drain. It waits for the release, so the switch never starts while the
 bridge is still in reset. When both resets are low, the select is cleared at the
 next ``pclk`` edge, and the wideband leg is enabled through its synchronizer as
-soon as ``mux_clear_n`` rises. At power-up ``presetn`` is released first, and if
+soon as ``mux_clear_n`` rises. A pulse that ends before the next ``pclk`` edge
+in narrowband leaves the select set, so the narrowband leg runs first, for up
+to one ``pclk`` cycle with the core in reset, and then hands over to the
+wideband leg. At power-up ``presetn`` is released first, and if
 ``rst_n`` rises first instead, wideband starts then, which also lets the core's
 reset synchronizer run.
 
