@@ -288,8 +288,8 @@ opening or closing in the same cycle as a group's enable, the first cycle of
 capture, reduce, solve and swap, the three aborts, each reset alone and a
 reset while the core clock is stopped, a rate switch during adaptation, scan
 shift and capture, read-back while the units are stopped, and how Yosys's
-``clockgate`` treats each kind of enable. With G-4 fixed we found no cycle in
-which the new netlist differs from the old one.
+``clockgate`` treats each kind of enable. With G-4 fixed the review found no
+cycle in which the new netlist differs from the old one.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +373,8 @@ Review of the both-low reset, the CFR sum width and the idle-leg bounds
 Three changes were first reviewed together in f6c4cc0. They were
 ``stop_rst_n``, which there cleared the core reset register and ``dac_valid``
 asynchronously when both resets are low, the one-bit-wider sum of
-``cfr_multiply``, and the pclk bounds with the idle leg. We read the RTL,
-constraints, flow scripts and sign-off entries they touch, and ran the clock
+``cfr_multiply``, and the pclk bounds with the idle leg. The review read the
+RTL, constraints, flow scripts and sign-off entries they touch, and ran the clock
 and reset bench, a copy of it with ``output_stage`` added and checks on
 ``stop_rst_n``, ``core_rst_n``, ``core_in_reset`` and ``dac_valid``, the
 four-state power-up check on the RTL, the CFR unit bench, the ``sum_bit4``
@@ -386,8 +386,8 @@ sound, but the asynchronous reset register left the scan chains (RV-1).
 
 The mend was then revised in f40b8d5. The core reset register is synchronous
 and scanned again, exactly as before the mend, and only ``dac_valid`` is an
-asynchronous flop cleared by ``stop_rst_n``. We read its RTL and documents, and
-ran the clock and reset bench and the four-state power-up check, which pass,
+asynchronous flop cleared by ``stop_rst_n``. The review read its RTL and
+documents, and ran the clock and reset bench and the four-state power-up check, which pass,
 the whole-block bench in ``tests/unit/block`` (17 of 17 runs pass) and a new
 copy of the clock bench with ``output_stage``. The copy drops both resets
 together, also just before a core edge, or one of them 0.3 ns to 500 ns ahead
@@ -403,7 +403,7 @@ leg restarts and hands over to wideband at the sixth core edge, inside the
 flush and with no phase under 500 ps. A Yosys elaboration of the top level
 finds 15 asynchronous registers, which are the five reset synchronizers, the
 clock mux's four leg flops and ``dac_valid``. The multiply and the constraints
-have not changed since f6c4cc0, so RV-2 and RV-7 stand as run then. We found no
+have not changed since f6c4cc0, so RV-2 and RV-7 stand as run then. The review found no
 fault in the revised release, and nothing in it needs to change in the RTL.
 
 .. list-table::

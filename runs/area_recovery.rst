@@ -4,8 +4,8 @@ Area recovery runs
 Release 1.1 starts at 53.4% utilization in release 1.0's outline, against the
 specification's 52%. The cause is in ``runs/power_recovery.rst`` (trials A
 and B): the registers behind the capture, correlator and solver gates that
-have enables of their own became multiplexers, about 6,000 cells. We now
-clock each group of eight or more such registers that share an enable from
+have enables of their own became multiplexers, about 6,000 cells. The flow now
+clocks each group of eight or more such registers that share an enable from
 the core clock through a gate of its own, with the unit's enable ANDed into
 the group's (``flow/synth.tcl``, ``flow/unit_gate_enables.py``; section Clock
 gating of idle units in the clocks and resets specification). Review rows
@@ -163,8 +163,8 @@ In trial E the latest registers were feed-through port registers at
     clkbuf_2_3_0_core_clk/Y   net loads 16, of them 8 clock gates, slew 77.8 ps
     clkbuf_3_7_0_core_clk/A   slew 99.0 ps
 
-Eight gates hung on one level-2 net had loaded it, so we hang at most four
-gates on a net and put the rest in groups behind a ``BUFx16f``, and we gate
+Eight gates hung on one level-2 net had loaded it, so the flow hangs at most four
+gates on a net and puts the rest in groups behind a ``BUFx16f``, and gates
 only groups of eight or more, which leaves 78 gates on the tree in place of
 122. The enables of every gate kept over 79 ps of setup slack in wideband
 and over 420 ps in narrowband at the slow corner (trial G, ``make
