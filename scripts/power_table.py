@@ -11,8 +11,8 @@ from collections import defaultdict
 
 # Cells that the flow adds, by the names that the tools give them
 ADDED = [
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|macro_clock_|clock_gate_group_|core_clock_root|delaybuf_)")),
-    ("hold buffers", re.compile(r"^(hold\d|eco_fast_hold_)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|macro_clock_|clock_gate_group_|core_clock_root|delaybuf_|leaf_balance_)")),
+    ("hold buffers", re.compile(r"^(hold\d|eco_fast_hold_|eco_shift_hold_)")),
     ("repair buffers", re.compile(r"^(rebuffer|split|wire\d|max_cap|max_length|buffer\d|eco_|clone|gate_)")),
     ("port buffers", re.compile(r"^(input\d|output\d)")),
     ("taps, ties and fill", re.compile(r"^(TAP_|PHY_|FILLER|tie|TIE)")),
@@ -22,7 +22,7 @@ ADDED = [
 def cell_class(cell, name):
     if cell.startswith("fake"):
         return "macro"
-    if cell.startswith("ICG") or re.match(r"^(clkbuf_|clkload|macro_clock_|clock_gate_group_|core_clock_root)", name) \
+    if cell.startswith("ICG") or re.match(r"^(clkbuf_|clkload|macro_clock_|clock_gate_group_|core_clock_root|leaf_balance_)", name) \
             or ".u_clock_mux." in name or name.startswith("u_clock_mux."):
         return "clock"
     if re.match(r"^(DFF|SDF|DHL|DLL|ASYNC)", cell):
