@@ -185,6 +185,6 @@ The third start, on 93d8764, ran through the slew stage:
        ``ft_out[76]``; the Gram's ``wd_in[86]`` at +8.2 ps
 
 So on the second route the flow reads the shift mode at +7.1 ps where
-release 1.2 read -4.7 ps. The final stage had started and the sign-off had
-not been run when this record was written, so the clock slew at the typical
-corner and every other figure of this layout are not read yet.
+release 1.2 read -4.7 ps. The final stage of this start was ended by the
+stop of its session and ran again whole on 28b1e1d; the sign-off of the
+layout, release 1.3, is in ``runs/release13_run.rst``.

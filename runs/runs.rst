@@ -196,6 +196,18 @@ without taps.
      - 0 router violations in both routes; ``drc`` 3 of 3, ``routing`` 5
        of 5
      - 20,311 placed
+   * - release 1.3 run
+     - release 1.2's first route through the ECO of 93d8764 (clock slew
+       and shift-mode hold steps), sign-off on 29ef367
+     - GDS and ``make release``: ``SIGNOFF PASS``
+     - +28.8
+     - 0
+     - +3.2 ps (the Gram's write data, fast corner, in every mode, shift
+       included)
+     - 0
+     - 0 router violations in both routes; ``drc`` 3 of 3, ``routing`` 5
+       of 5
+     - 20,328 placed
 
 The records of the runs that decided something are:
 
@@ -236,6 +248,10 @@ The records of the runs that decided something are:
 * ``runs/eco_misses.rst``, the probes on release 1.2's layout that set the
   ECO's clock slew and shift-mode hold steps, their runs on bad inputs, and
   the ECO run on release 1.2's routed database.
+* ``runs/release13_run.rst``, the release 1.3 run: that layout's build by
+  commit, its record, the sign-off with the two items release 1.2 missed,
+  the own checks and the power by unit; ``runs/release13_routed.png``, its
+  routed layout.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives
