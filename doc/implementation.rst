@@ -617,8 +617,10 @@ sign-off's limit is 60 ps at the typical corner; on release 1.2's balance
 leaves the typical slew was 0.72 to 0.73 of the slow one, so 75 ps stands
 for about 54 ps. That layout missed the limit at 61.8 ps on the 33 registers
 behind one BUFx4f of the leaf balance (85.4 ps at the slow corner); on its
-final database the step resized only that buffer, to a BUFx6f. The repair
-that follows times the leaves with their new buffers.
+final database the step resized only that buffer, to a BUFx6f. In release
+1.3 it resized the same buffer on the extracted first route (85.2 ps at the
+slow corner), and the sign-off read 52.4 ps at the typical corner at worst.
+The repair that follows times the leaves with their new buffers.
 
 Shift-mode hold
 ~~~~~~~~~~~~~~~
@@ -653,7 +655,9 @@ second, where the last net to the register came out at 10.8 fF instead of
 After the second route, ``flow/eco_shift_check.tcl`` reads the slew stage's
 database in the shift mode and stops the flow on any endpoint under 0 ps;
 on release 1.2's slew database it stopped with FLW-0872 (2 endpoints,
--4.7 ps).
+-4.7 ps). In release 1.3 it read +7.1 ps, and the sign-off's shift-mode hold
+was +3.2 ps at the fast corner, at the Gram's write data as in the
+functional modes.
 
 Hold buffer placement
 ~~~~~~~~~~~~~~~~~~~~~

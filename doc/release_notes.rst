@@ -1,17 +1,39 @@
 Typhoon-DPD release notes
 =========================
 
-Release 1.2 mends two faults in function and one constraint, and brings the
-starting utilization back to the specification's 52% at the power of release
-1.1. Releases 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable from their
-commits, and their notes follow as they were released.
+Release 1.3 is release 1.2's layout through the flow's ECO stage with its
+clock slew and shift-mode hold steps, which mend release 1.2's two misses;
+it is signed off. Releases 1.2 (d6de143), 1.1 (f6d0879) and 1.0 (91c01ab)
+stay buildable from their commits, and their notes follow as they were
+released, except that release 1.2's two listed misses point to release 1.3,
+which closes them.
 
-After release 1.2: ECO steps for its two misses (not released)
---------------------------------------------------------------
+Release 1.3
+-----------
 
-Release 1.2's misses, shift-mode hold and clock slew, come from the leaf
-balance, and no flow stage timed either. The ECO stage now mends both on the
-routed database (``doc/implementation.rst``, ECO):
+Release 1.3 is commit 29ef367. ``make release`` on a checkout of it ended in
+``SIGNOFF PASS`` (28 checks passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults), and every own check passed
+(``runs/release13_run.rst``). The RTL, the constraints, the top-level bench
+and its cases, synthesis, floorplan, placement, the clock tree and the first
+route are release 1.2's; the mends of two faults in function and of one
+constraint that release 1.2 carries are therefore in this layout too.
+
+The layout was built in release 1.2's build folder, each stage kept or run
+again by the content of its inputs: the ECO and slew stages on 93d8764 and
+the final stage on 28b1e1d, on release 1.2's first route (f40b8d5 through
+placement, d6de143 for the clock tree and routes). ``make release`` on
+29ef367 ran no stage again, since every stage's inputs there have the
+content that built it. ``signoff run --record`` wrote the layout's figures
+to ``runs/signoff.csv`` first (29ef367). A dry run of ``.ci/run`` passed on
+a fresh clone of 2a44269 with an empty home folder in 53 minutes.
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's misses, shift-mode hold and clock slew, came from the leaf
+balance's buffers, and no flow stage timed either. The ECO stage now mends
+both on the routed database (``doc/implementation.rst``, ECO):
 
 .. list-table::
    :header-rows: 1
@@ -22,30 +44,116 @@ routed database (``doc/implementation.rst``, ECO):
    * - clock slew
      - a buffer that drives register clock pins over 75 ps at the slow
        corner takes the next larger buffer of its threshold voltage, before
-       the ECO's repair; the flow stops if a pin stays over
+       the ECO's repair; the flow stops if a pin stays over. In this layout
+       it resized ``leaf_balance_514279`` from ``BUFx4f`` to ``BUFx6f``
      - ``flow/eco_clock_slew.tcl``, ``flow/eco.tcl``
    * - shift-mode hold
      - a second hold session in the shift mode before the second route,
        with run-time copies of the sequential libraries without the clock
        gates' ``when`` lines and the wires read before the SDC; paths from
-       the tester inputs are held to 25 ps
+       the tester inputs are held to 25 ps. In this layout: 243 buffers at
+       229 pins
      - ``flow/shift_mode.tcl``, ``flow/eco_hold.tcl``
    * - shift-mode check
      - the slew stage stops the flow on any shift-mode endpoint under 0 ps
-       on the second route
+       on the second route; it read +7.1 ps here
      - ``flow/eco_shift_check.tcl``
+   * - records
+     - ``runs/signoff.csv`` holds this layout's figures;
+       ``signoff/pending`` is empty
+     - ``runs/``, ``signoff/``
 
-Each was run on release 1.2's layout: the steps read the sign-off's
--4.7 ps and resized only ``leaf_balance_514279``, and the clock slew step
-(on a 5 ps limit) and the check (on release 1.2's slew database) each
-stopped the flow on a bad input. No layout with them has been through the
-sign-off yet. Their ECO run on release 1.2's routed database (93d8764,
-``runs/eco_misses.rst``) reached the final stage with 0 router violations,
-and the flow read +7.1 ps of shift-mode hold on its second route, where
-release 1.2 read -4.7 ps; its clock slew at the typical corner has not been
-read.
-RTL, constraints, the clock tree and every stage before the ECO are
-release 1.2's.
+The clock slew step (on a 5 ps limit) and the shift-mode check (on release
+1.2's slew database) were each seen to stop the flow on a bad input
+(``runs/eco_misses.rst``).
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - hold, all modes and corners
+     - +3.2 ps (the Gram's write data, fast corner, every mode)
+     - -4.7 ps in shift mode (listed); +3.6 ps in the functional modes
+   * - worst clock slew at the typical corner (limit 60 ps)
+     - 52.4 ps
+     - 61.8 ps (listed)
+   * - setup, all modes and corners
+     - +28.8 ps
+     - +30.4 ps
+   * - power, workload run, typical corner (limit 70.0 mW)
+     - 68.25 mW
+     - 68.2 mW (68.175)
+   * - ``rate_switch`` windows, wideband and narrowband
+     - 54.7, 42.8 mW
+     - 54.6, 42.7 mW
+   * - insertion, core skew, port spread
+     - 326.8, 61.1, 16.8 ps
+     - 326.5, 61.3, 16.6 ps
+   * - placed cell area, wire length
+     - 20,328.4 um2, 682,173 um
+     - 20,310.7 um2, 681,913 um
+   * - hold buffers (all, by name)
+     - 4,984
+     - 4,742
+   * - worst data slew (limit 320 ps), static IR drop on the worst rail
+     - 261.8 ps, 1.11% (VSS)
+     - 262.1 ps, 1.10%
+   * - SLVT share
+     - 6.51%
+     - 6.52%
+
+Setup fell by 1.6 ps and hold in the functional modes by 0.4 ps; the 242
+added hold buffers cost 0.08 mW.
+
+Building release 1.3 and its views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` (or ``make signoff``) on a clean checkout of 29ef367
+builds the layout from the RTL and signs it off. That full build from an
+empty folder was not run for this release; the release layout's stages ran
+in one folder on the commits above, whose stage inputs equal 29ef367's.
+``make views`` and ``make check-views`` ran on the release layout beside the
+sign-off at two threads: 9 of 9 checks passed, and the ports, the pin order
+and the register map are release 1.0's.
+
+Open items, misses and checks not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. Open:
+
+- The flow reads the Gram's write-data hold at +8.2 ps in the shift mode and
+  +6.3 ps for hold with both corners; the sign-off reads it at +3.2 ps. The
+  Gram is a black box with typical timing only, so that hold is an estimate
+  in both; the difference was not analysed.
+- The DRC deck left 39,097 markers in 17 rules that stock blocks break too
+  (release 1.2: 39,117 in 16); the added rule was not identified, since
+  release 1.2's marker file was not kept.
+- The leaf balance's messages FLW 980 to 984 reuse numbers of the ECO's
+  hold session and the final stage.
+- ``flow/unit_gate_enables.py`` would drop the reset of an asynchronous
+  register behind a unit gate without an error (review row RV-3); none sits
+  there.
+- A restart after both resets needs PLL A running (RV-8), as the power-up
+  sequence of the integration notes has it.
+- ``dac_valid`` is an asynchronous flop outside the scan chains; its data
+  input shows at the port in capture. ``dac_data`` and ``ft_out`` keep their
+  last words while both resets are low, as the interface says.
+- ``shift.sdc`` bounds the leg status at 1000 ps for ``clk_nb`` as well,
+  tighter than one period of the faster clock, and
+  ``tests/unit/constraints`` does not read it.
+- FLW 938 (a gate below a gate in the clock-tree step) was not run on a bad
+  input. The gating bench was not run on the netlist (review row G-5), and
+  the scan-capture observability of the moved groups' enable logic (G-8) is
+  not measured.
+- Carried from release 1.1: the hold buffers behind ``ft_in`` and
+  ``orx_data``, the slew stage that only swaps threshold voltages, the ECO's
+  25 ps hold cost model, the narrowband window's ``clk_orx`` period item and
+  the five mutant survivors (``doc/testbench.rst``).
 
 Release 1.2
 -----------
@@ -214,10 +322,8 @@ buffers:
   where the tree's own leaf buffers are ``BUFx16f``. A stronger buffer has
   another footprint and needs a route as well.
 
-Release 1.2 is therefore not signed off. The next step is the balance with
-a ``BUFx16f`` and a shift-mode hold check in the flow, or an ECO on this
-layout that adds the two hold buffers and sizes up the balance buffers,
-followed by a route.
+Release 1.2 is therefore not signed off. Release 1.3 closes both rows by
+an ECO on this layout's first route (see Release 1.3).
 
 Also open:
 

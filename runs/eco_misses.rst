@@ -169,18 +169,18 @@ The third start, on 93d8764, ran through the slew stage:
      - 2 min
      - +9.9 ps before, 149 buffers at 143 pins, +12.0 ps after
    * - ``flow/eco_hold.tcl``, shift
-     - 2 min
+     - 3 min
      - +10.7 ps before, 243 buffers at 229 pins in two rounds, +12.0 ps
        after (as on release 1.2's own database above)
    * - ``flow/eco_route.tcl``
-     - about 75 min; 41.2 GB seen in its second optimization iteration
+     - 73 min (log times); 41.2 GB seen in its second optimization iteration
      - 0 violations, 682,173 um
    * - slew stage
-     - 5 min
+     - 3 min with its extraction (log times)
      - 0 pins over a slew or capacitance limit, 0 swaps; setup +27.9 ps,
        hold +6.3 ps with both corners
    * - ``flow/eco_shift_check.tcl``
-     - 2 min
+     - 2 min (1.5 by log times)
      - shift-mode hold +7.1 ps at the fast corner, worst at the SI of
        ``ft_out[76]``; the Gram's ``wd_in[86]`` at +8.2 ps
 

@@ -44,7 +44,7 @@ The ECO's sessions and their figures are in ``runs/eco_misses.rst`` (ECO run
 on release 1.2's routed database): the clock slew step resized
 ``leaf_balance_514279`` from ``BUFx4f`` to ``BUFx6f`` (85.2 ps at the slow
 corner), the functional hold session added 149 buffers, the shift-mode
-session 243 buffers at 229 pins, the second route took about 75 minutes
+session 243 buffers at 229 pins, the second route took 73 minutes
 with 0 violations and 682,173 um of wire, and the flow read +7.1 ps of
 shift-mode hold on it.
 

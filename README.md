@@ -11,92 +11,87 @@ stopping the stream. It is one flat level, `typhoon_dpd`, in ASAP7 at 1.0 GHz,
 with seven SRAM macros and three modes (wideband, narrowband, scan shift) on one
 layout.
 
-![Routed design, release 1.2](runs/release12_routed.png)
+![Routed design, release 1.3](runs/release13_routed.png)
 
-The routed design of release 1.2, north up, drawn from the release GDS by
+The routed design of release 1.3, north up, drawn from the release GDS by
 `scripts/routed_picture.py`: M2 and M3 light blue, M4 green, M5 orange, M6
 red-orange (the wide east-west bands are the supply straps), M7 purple, M8
 and M9 straps hollow. The blank areas are the seven SRAM macros, whose GDS
-the kit leaves empty. `runs/gated_routed.png` is release 1.1's,
-`runs/routed.png` release 1.0's, and `runs/placed.png` shows a placement by
-unit.
+the kit leaves empty. `runs/release12_routed.png` is release 1.2's,
+`runs/gated_routed.png` release 1.1's, `runs/routed.png` release 1.0's, and
+`runs/placed.png` shows a placement by unit.
 
-Release 1.2 is **not signed off**. `make release` (`make signoff` with the
-sign-off's release bars) on a clean checkout of dee536e ended in
-`SIGNOFF FAIL` with two listed misses, shift-mode hold and clock slew (26
-checks passed; failed: `slack`, `clocks`; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults), and every own check of the project
-passed. That is the release run (`runs/release12_run.rst`). Its layout was
-built in one build folder that started empty: synthesis to placement on
-f40b8d5 and the clock tree onward on d6de143, whose changes touch only the
-clock-tree step; dee536e adds the renewed `runs/signoff.csv` and the two
-`signoff/pending` rows. The figures below name the run that made them (see
-`runs/runs.rst`) and the commit that it read.
+Release 1.3 is **signed off**. `make release` (`make signoff` with the
+sign-off's release bars) on a checkout of 29ef367 ended in `SIGNOFF PASS`
+(28 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults), and every own check of the project passed. That is the release run
+(`runs/release13_run.rst`). Its layout is release 1.2's first route taken
+through the ECO stage with the clock slew and shift-mode hold steps, built
+in one build folder by stage: synthesis to placement on f40b8d5, the clock
+tree and first route on d6de143, the ECO and slew stages on 93d8764 and the
+final stage on 28b1e1d. Every stage's inputs at 29ef367 have the content
+that built it, so `make release` there ran no stage again; 29ef367 adds the
+renewed `runs/signoff.csv`, and `signoff/pending` is empty. The figures
+below name the run that made them (see `runs/runs.rst`) and the commit that
+it read.
 
-Release 1.2 mends two faults in function and one constraint (see Release
-1.2 below) and brings the starting utilization back to the specification's
-52% in release 1.0's outline. Releases 1.1 (f6d0879) and 1.0 (91c01ab) stay
+Release 1.3 closes release 1.2's two misses, shift-mode hold and clock
+slew (see Release 1.3 below). Its RTL, constraints and tests are release
+1.2's, which mend two faults in function and one constraint (see Release
+1.2 below). Releases 1.2 (d6de143), 1.1 (f6d0879) and 1.0 (91c01ab) stay
 buildable from their commits; their columns below are from their release
-runs (`runs/release11_run.rst`, `runs/release_run.rst`), and the run column
-names the release 1.2 run.
+runs (`runs/release12_run.rst`, `runs/release11_run.rst`,
+`runs/release_run.rst`), and the run column names the release 1.3 run.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Run, commit |
-|---|---|---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | sign-off bench, release 1.2 run, d6de143 |
-| Throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | sign-off bench `workload`, same |
-| Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | 58,910 | sign-off bench `workload`, same |
-| Solve | reported | 16,306 cycles | 16,306 | 16,306 | sign-off bench `workload`, same |
-| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.2 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.6 mW in the clock tree) | 68.2 mW (21.8 macros, 8.6 clock tree) | 94.0 mW (38.9 macros, 12.6 clock tree) | `signoff run`, release 1.2 run, d6de143 |
-| Power, `rate_switch` windows | reported | 54.6 mW wideband, 42.7 mW narrowband (the narrowband check failed its `clk_orx` period item, as in releases 1.0 and 1.1; `runs/mode_power.rst`) | 53.9, 42.2 mW | 87.4, 66.9 mW | `signoff run signoff/power_*.toml --only power` on the release 1.2 layout, d6de143 |
-| Cells | estimated at about 50,000; limit 275,000 | 137,874 synthesized (129,806 as the `size` check counts them against the limit) | 143,650 (134,719) | 137,188 (129,142) | release 1.2 run, d6de143 |
-| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | same outline | `signoff run` goals, same |
-| Setup, all modes and corners, extracted | not negative | +30.4 ps (wideband, slow corner, `u_correlator.choice_b[13]` to `u_correlator.b_difference[15]`) | +23.0 ps | +18.9 ps | `signoff run --release`, same |
-| Hold, all modes and corners, extracted | not negative | **-4.7 ps** in shift mode at the fast corner, 2 endpoints (listed miss, see below); +3.6 ps in wideband and narrowband (fast corner, the Gram memory's write data) | +6.6 ps | +2.5 ps | same |
-| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 262.1 ps against 320 ps); clock pins **61.8 ps** at the typical corner against 60 ps on one leaf of 33 registers (listed miss) | pass (311.8 ps against 320 ps) | pass | same |
-| Insertion from either PLL pin | at most 350 ps | 326.5 ps from `clk_wb`, 327.6 ps from `clk_nb` | 315.2, 316.4 ps | 327.0, 328.1 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
-| Core skew | at most 80 ps | 61.3 ps | 45.6 ps | 59.7 ps | same |
-| Port registers from their mean | within 30 ps | 16.6 ps | 14.6 ps | 23.7 ps | same |
-| SLVT share | at most 35% of cells | 6.52% | 4.74% | 4.80% | `make check-slvt` on `6_final.odb`, same |
-| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | **53.4%** (listed miss) | 51.98% | floorplan check, same |
-| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.511 / 0.489 ns at the slow corner) | passed | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
-| Static IR drop | at most 3% per rail | 0.88% VDD, 1.10% VSS (7.72 mV) | 0.88% VDD, 0.92% VSS | 1.47%, 1.54% | `signoff run --release`, same |
-| Routing, DRC, LVS | clean | DRC deck 3 of 3, LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes | clean | clean | same |
+| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Run, commit |
+|---|---|---|---|---|---|---|
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | 76 | sign-off bench, release 1.3 run, 29ef367 |
+| Throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | sign-off bench `workload`, same |
+| Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | 58,910 | 58,910 | sign-off bench `workload`, same |
+| Solve | reported | 16,306 cycles | 16,306 | 16,306 | 16,306 | sign-off bench `workload`, same |
+| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.25 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.8 mW in the clock tree, leaf balance included) | 68.2 mW (21.9 macros, 8.6 clock tree) | 68.2 mW (21.8, 8.6) | 94.0 mW (38.9, 12.6) | `signoff run`, release 1.3 run, 29ef367 |
+| Power, `rate_switch` windows | reported | 54.7 mW wideband, 42.8 mW narrowband (the narrowband check failed its `clk_orx` period item, as in every release; `runs/mode_power.rst`) | 54.6, 42.7 mW | 53.9, 42.2 mW | 87.4, 66.9 mW | `signoff run signoff/power_*.toml --only power` on the release 1.3 layout, 29ef367 |
+| Cells | estimated at about 50,000; limit 275,000 | 137,874 synthesized (129,806 as the `size` check counts them against the limit) | same | 143,650 (134,719) | 137,188 (129,142) | release 1.3 run, 29ef367 |
+| Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | same outline | same outline | `signoff run` goals, same |
+| Setup, all modes and corners, extracted | not negative | +28.8 ps (wideband, slow corner, `u_correlator.choice_b[6]` to `u_correlator.b_sum[15]`) | +30.4 ps | +23.0 ps | +18.9 ps | `signoff run --release`, same |
+| Hold, all modes and corners, extracted | not negative | +3.2 ps (fast corner, the Gram memory's write data, in every mode); shift mode elsewhere at least +16.6 ps at the typical and slow corners | **-4.7 ps** in shift mode (listed miss); +3.6 ps functional | +6.6 ps | +2.5 ps | same |
+| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 261.8 ps against 320 ps); clock pins 52.4 ps at the typical corner against 60 ps | **61.8 ps** on clock pins (listed miss) | pass (311.8 ps against 320 ps) | pass | same |
+| Insertion from either PLL pin | at most 350 ps | 326.8 ps from `clk_wb`, 328.0 ps from `clk_nb` | 326.5, 327.6 ps | 315.2, 316.4 ps | 327.0, 328.1 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
+| Core skew | at most 80 ps | 61.1 ps | 61.3 ps | 45.6 ps | 59.7 ps | same |
+| Port registers from their mean | within 30 ps | 16.8 ps | 16.6 ps | 14.6 ps | 23.7 ps | same |
+| SLVT share | at most 35% of cells | 6.51% | 6.52% | 4.74% | 4.80% | `make check-slvt` on `6_final.odb`, same |
+| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | same floorplan | **53.4%** (listed miss) | 51.98% | floorplan check, same |
+| Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.511 / 0.489 ns at the slow corner) | passed | passed | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
+| Static IR drop | at most 3% per rail | 0.88% VDD, 1.11% VSS (7.75 mV) | 0.88%, 1.10% | 0.88%, 0.92% | 1.47%, 1.54% | `signoff run --release`, same |
+| Routing, DRC, LVS | clean | DRC deck 3 of 3, LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes | clean | clean | clean | same |
 
-Release 1.2 misses two sign-off limits, both listed in `signoff/pending`
-and both caused by the buffers that the clock-tree step's leaf balance
-adds (`flow/clock_leaf_balance.tcl`).
+## Release 1.3: the ECO for release 1.2's misses
 
-- Hold in shift mode is -4.7 ps at the fast corner on two input paths
-  (`ft_in[117]` and `scan_in[3]`). The balance delayed both registers'
-  leaves, and no stage of the flow times the shift mode's tester budget:
-  the flow's SDC times the ports against the PLL clocks, and with the kit's
-  clock-gate conditions its STA passes no `scan_clk` edge through the scan
-  leg's gate.
-- Clock slew is 61.8 ps at the typical corner against 60 ps on one leaf of
-  33 registers (`dpd_q[1]` among them), which the balance drives through a
-  `BUFx4f`, too weak for that load.
+Release 1.2 missed two sign-off limits, both caused by the buffers that the
+clock-tree step's leaf balance adds (`flow/clock_leaf_balance.tcl`), and
+neither timed by any flow stage: hold in shift mode (-4.7 ps at the fast
+corner on the paths from `ft_in[117]` and `scan_in[3]`) and clock slew
+(61.8 ps at the typical corner on one leaf of 33 registers, which the
+balance drove through a `BUFx4f`). The flow's ECO stage now mends both on
+the routed database:
 
-Both need new cells and a route: a hold buffer at each of the two pins, and
-a stronger buffer on the balanced leaves (`doc/release_notes.rst`, Open
-items). Every other target is met, the starting utilization among them,
-which release 1.1 missed.
+- It gives any clock buffer whose register pins are over 75 ps of slew at
+  the slow corner the next larger buffer (`flow/eco_clock_slew.tcl`); here
+  it resized the one balance buffer over the limit to a `BUFx6f`.
+- It repairs hold in the shift mode after the functional hold session and
+  before the second route, with the kit's sequential libraries read as the
+  sign-off reads them and paths from the tester inputs held to 25 ps
+  (`flow/shift_mode.tcl`, `flow/eco_hold.tcl`); here 243 buffers at 229
+  pins.
+- The slew stage stops the flow on any shift-mode endpoint under 0 ps on
+  the second route (`flow/eco_shift_check.tcl`); it read +7.1 ps here.
 
-Since release 1.2 the flow's ECO stage mends both causes on the routed
-database: it gives any clock buffer whose register pins are over 75 ps of
-slew at the slow corner a larger buffer (`flow/eco_clock_slew.tcl`), and it
-repairs and checks hold in the shift mode, with the kit's sequential
-libraries read as the sign-off reads them (`flow/shift_mode.tcl`,
-`flow/eco_hold.tcl`, `flow/eco_shift_check.tcl`). On release 1.2's layout
-these steps read the sign-off's -4.7 ps and resized only the one balance
-buffer over the limit. Their ECO run on release 1.2's routed database
-(93d8764) reached the final stage: the second route had 0 violations and the
-flow read +7.1 ps of shift-mode hold on it. The sign-off has not been run on
-that layout, so it is not signed off and the release 1.2 column stands;
-`runs/eco_misses.rst` records the probes, the bad-input runs and that run.
+`runs/eco_misses.rst` records the probes that set these steps and their
+runs on bad inputs, and `runs/release13_run.rst` the release run.
 
 The specification's cell count was an estimate. With `GENERATORS` at 1, the
 setting nearest it, the RTL synthesizes to about 137,200 cells before the
-clock gating, 143,650 with release 1.1's gating and 137,874 in release 1.2,
+clock gating, 143,650 with release 1.1's gating and 137,874 in releases 1.2 and 1.3,
 whose enabled register groups have gates of their own in place of
 multiplexers (`runs/synthesis_mapping.rst`, `runs/power_recovery.rst`,
 `runs/area_recovery.rst`). No logic was cut or added to meet the estimate.
@@ -161,7 +156,7 @@ class and unit and the clock-tree trials that chose the gating;
 | `doc/implementation.rst` | flow, floorplan, power grid, Vt and clock plan |
 | `doc/integration.rst` | what the chain around the block provides, and the software sequence |
 | `doc/own_checks.rst` | the project's own checks, the hand-off views and their read-back checks |
-| `doc/release_notes.rst` | releases 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
+| `doc/release_notes.rst` | releases 1.3, 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -182,8 +177,9 @@ constraint and supply checks, `signoff run --early` on the detailed placement
 with the scan chains stitched as the clock-tree step stitches them, and
 the floorplan check. `make signoff` rebuilds from a clean checkout to GDS
 (synthesis, floorplan, placement, scan stitching, clock tree, global and
-detailed routing, the timing ECO, slew repair on its second route by
-threshold-voltage swaps, fill cells, GDS), runs the whole
+detailed routing, the timing ECO with its clock slew and shift-mode hold
+steps, slew repair on its second route by threshold-voltage swaps and the
+shift-mode hold check, fill cells, GDS), runs the whole
 `signoff run`, and beside it the project's own checks on the final layout: the
 scan-shift simulation, the four-state and rate-switch clock simulations on RTL
 and final netlist, the clock report, the SLVT share and the floorplan check
@@ -206,7 +202,12 @@ with its second route, the slew and final stages 11 minutes, and
 (`runs/gated_full_run.rst`, `runs/release11_run.rst`). For release 1.2,
 synthesis took 12.5 minutes (its equivalence step 6.7 of them), the clock
 tree 17, detailed routing 57 (peak 42.6 GB), the ECO 86 with its second
-route and the slew and final stages 9 (`runs/release12_run.rst`). Each stage is keyed to the content of its inputs,
+route and the slew and final stages 9 (`runs/release12_run.rst`). For
+release 1.3, the ECO took 94 minutes (its three sessions 20 minutes and
+the second route 73, with 41.2 GB seen), the slew stage with the shift-mode
+check 4, the final stage 8, and `make release` 81 minutes with
+its `routing` check the longest (72 minutes; `runs/eco_misses.rst`,
+`runs/release13_run.rst`). Each stage is keyed to the content of its inputs,
 so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
