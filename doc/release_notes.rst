@@ -114,9 +114,12 @@ Building release 1.3 and its views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release`` (or ``make signoff``) on a clean checkout of 29ef367
-builds the layout from the RTL and signs it off. That full build from an
-empty folder was not run for this release; the release layout's stages ran
-in one folder on the commits above, whose stage inputs equal 29ef367's.
+builds the layout from the RTL and signs it off. The release layout's
+stages ran in one folder on the commits above, whose stage inputs equal
+29ef367's. A build of 29ef367 from an empty folder gave the same databases
+byte for byte through detailed routing and fill, and the same ECO logs up
+to its second route, where it was stopped; the second route and the stages
+after it were not rebuilt (``runs/release13_run.rst``).
 ``make views`` and ``make check-views`` ran on the release layout beside the
 sign-off at two threads: 9 of 9 checks passed, and the ports, the pin order
 and the register map are release 1.0's.

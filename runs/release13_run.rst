@@ -234,3 +234,44 @@ power`` on the release layout, 29ef367, after the release run) read
 54.70 mW in wideband (release 1.2: 54.62) and 42.78 mW in narrowband
 (42.72), whose check fails its ``clk_orx`` period item as in every release
 (``runs/mode_power.rst``).
+
+Rebuild from an empty build folder
+----------------------------------
+
+To see that the release layout does not depend on the starts it was built
+in, a fresh clone of 29ef367 with an empty build folder ran ``make final``
+from synthesis, after the release run and with nothing else large beside
+it. It was stopped in the ECO's second route to end the session; the second
+route and the stages after it were not rebuilt, so ``5_4_eco.odb`` and the
+final layout were not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Against the release layout
+   * - synthesis
+     - 15 min
+     - ``1_2_yosys.v`` differs only in the source paths of its attributes,
+       which name the clone's folder
+   * - floorplan, placement
+     - 9 min 25 s
+     - ``2_floorplan.odb``, ``3_place.odb`` byte for byte equal
+   * - scan stitching, clock tree and repair
+     - 13 min 26 s
+     - ``4_cts.odb`` byte for byte equal
+   * - global routing and repair
+     - 12 min 32 s
+     - ``5_1_grt.odb`` byte for byte equal
+   * - detailed routing, then fill cells
+     - 66 min, peak 42.7 GB at 8 threads
+     - ``5_2_route.odb``, ``5_3_fillcell.odb`` byte for byte equal
+   * - ECO, first three sessions
+     - 24 min
+     - logs equal but for times and folder names: routed setup +14.7 ps and
+       hold +1.3 ps, the same buffer resized (85.2 ps), 350 cells added,
+       resized or moved, 1,244 endpoints in the setup list, and the same
+       buffers of both hold sessions. The databases between the sessions
+       carry extracted parasitics and are not byte-equal, as in release
+       1.1's rebuild
