@@ -36,9 +36,13 @@ dict for { rule count } $tree_rules {
 
 # Trunk rule
 # The trunk runs from the mux's OR3 through the root buffer to the first
-# branch point, and gets double width and double spacing on the clock layers.
+# branch point, and gets double spacing at the layers' minimum width on the
+# clock layers. The kit's rules M6.W.3 and M7.W.3 allow a wire on these layers
+# only an odd multiple of the 32 nm minimum width, and M6.W.4 and M6.AUX.4
+# (M7 alike) bar a wide wire from spanning an even number of tracks or ending
+# on a track's edge, which any 96 nm wire centred on a 64 nm pitch does.
 create_ndr -name clock_trunk \
-  -width { M6 0.064 M7 0.064 } \
+  -width { M6 0.032 M7 0.032 } \
   -spacing { M6 0.064 M7 0.064 }
 
 set join "NULL"
