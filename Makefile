@@ -249,6 +249,7 @@ OWN_CHECKS = \
   "$(MAKE) check-min-pulse-width" \
   "$(MAKE) check-clock-final" \
   "$(MAKE) check-slvt NETLIST=$(RESULTS)/6_final.odb" \
+  "$(MAKE) check-line-ends" \
   "$(MAKE) floorplan-check"
 
 # The sign-off runs in the background beside the own checks, which read only

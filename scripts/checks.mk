@@ -24,3 +24,14 @@ SCAN_SHIFT_NETLIST ?= $(or $(BUILD_DIR),build/flow)/results/asap7/typhoon_dpd/ba
 
 check-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) sh scripts/scan_shift_check.sh $(or $(NETLIST),$(SCAN_SHIFT_NETLIST))
+
+# Wire widths and line-end gaps that the flow's deck does not measure, on the
+# whole final GDS (scripts/line_end_gaps.py says which rules and why)
+LINE_END_GDS ?= $(or $(BUILD_DIR),build/flow)/results/asap7/typhoon_dpd/base/6_final.gds
+LINE_END_REPORT ?= build/line_end_gaps.txt
+
+.PHONY: check-line-ends
+
+check-line-ends:
+	mkdir -p $(dir $(LINE_END_REPORT))
+	$(or $(PYTHON_EXE),python3) scripts/line_end_gaps.py $(LINE_END_GDS) typhoon_dpd $(LINE_END_REPORT)
