@@ -51,7 +51,7 @@ SYNTH_INPUTS = cat $(RTL_FILES) flow/synth.tcl flow/unit_gate_enables.py; \
   $(call config_section,Synthesis); echo '$(DONT_USE)'
 CONSTRAINT_INPUTS = cat $(FLOW_SDC) flow/parasitics.tcl; $(call config_section,Corners)
 FLOORPLAN_INPUTS = cat flow/footprint.tcl flow/pin_placement.tcl flow/scan_swap.tcl flow/macro_placement.tcl \
-  flow/tapcell.tcl flow/power_grid.tcl; \
+  flow/tapcell.tcl flow/power_grid.tcl flow/power_grid_pads.tcl; \
   $(call config_section,Floorplan); $(call config_section,Routing)
 PLACE_INPUTS = cat flow/placement_post.tcl; $(call config_section,Placement); $(call config_section,Reports)
 CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_placement.tcl flow/clock_tree_post.tcl \

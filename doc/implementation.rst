@@ -331,6 +331,18 @@ that carried a gain table's current 12 um to the nearest M7 strap.
 tried, and ``runs/ir_map.png`` is the drop map of the chosen grid on the
 placed database.
 
+Each M2 to M5 via stack of the core grid leaves on M3 the union of its vias'
+M3 shapes, 90 nm wide and 34 nm high on the rail. The design rule manual
+counts an M3 edge of at most 36 nm as a tip, which needs 25 nm to the side
+of another wire (M3.S.2), while the router keeps only the 18 nm side spacing
+from it. ``flow/power_grid_pads.tcl`` (``POST_PDN_TCL``) therefore draws one
+M3 rectangle over each stack, 38 nm high about the rail, so that its sides
+are over 36 nm and the 18 nm side spacing holds; on this floorplan it draws
+25,382 of them. On the flow's stock gcd design the same step took the M3.S.2
+markers of ``make check-line-ends`` from 8 to 0, with no router violation
+and no new rule in the flow's deck (``doc/own_checks.rst``, Wire widths and
+line-end gaps).
+
 Scan flip-flops
 ---------------
 
@@ -551,9 +563,12 @@ and double spacing on M1 to M9 and a 4.0 um spacing on the Pad layer. In the
 first full pass global routing charged each such net about 200 tracks in every
 routing cell it crossed, against a capacity of 13 to 24, and about 60 cells
 kept 180 tracks of overflow. The trunk, from the mux's OR3 through the root
-buffer to the first branch point (three nets), gets double width and double
-spacing on M6 and M7, and global routing then ends with no overflow
-(``runs/closure_run.rst``). The other clock nets route at default width and
+buffer to the first branch point (three nets), gets double spacing on M6 and
+M7 at the layers' minimum width of 32 nm. The design rule manual allows a
+wire on M6 or M7 only an odd multiple of that width (W.3) and bars a wide
+wire from spanning an even number of tracks or ending on a track's edge (W.4,
+AUX.4), so neither 64 nm nor 96 nm serves on the 64 nm pitch. Global routing
+ended with no overflow with the rule at 64 nm (``runs/closure_run.rst``). The other clock nets route at default width and
 spacing on M6 and M7, which leaves them more open to coupling than the trunk.
 Sign-off does not analyse crosstalk.
 

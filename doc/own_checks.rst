@@ -6,8 +6,10 @@ specification asks for are not measured there, so the project checks them
 with short scripts of its own: that every control output is known once the reset has
 acted, that no phase of the core clock is shorter than 500 ps, that SLVT
 cells are at most 35% of the standard cells, that every scan chain shifts, that
-the clock tree meets its insertion, skew and port-spread limits, and that the
-floorplan starts at 52% utilization with a 1.25 aspect ratio. ``make signoff``
+the clock tree meets its insertion, skew and port-spread limits, that the
+floorplan starts at 52% utilization with a 1.25 aspect ratio, and the wire
+widths and line-end gaps of the design rule manual that the flow's KLayout
+deck does not measure. ``make signoff``
 runs all of them on the final layout, beside the sign-off run. A script that cannot run (a missing
 tool, file or netlist, a time-out, or a simulator line it does not recognize)
 ends with a ``FAIL`` line and a non-zero exit, like a failed check.
@@ -47,6 +49,12 @@ ends with a ``FAIL`` line and a non-zero exit, like a failed check.
      - ``scripts/floorplan_check.tcl``
      - ``CORE_UTILIZATION`` 52, ``CORE_ASPECT_RATIO`` 1.25, pins, macros and
        scan flops as planned
+   * - Wire widths and line-end gaps
+     - ``check-line-ends``
+     - ``scripts/line_end_gaps.py``, ``tests/unit/line_ends``
+     - on the whole die: no M4 to M7 width of an even multiple of the minimum
+       width (W.3); M2 and M3 tip spacings S.2 to S.5 (25, 27 and 31 nm); tip
+       to tip on adjacent M4 to M7 tracks at least 40 nm (S.3)
 
 The make rules are in ``scripts/checks.mk``. Without ``NETLIST`` the two
 simulations run on the RTL and the SLVT share on
@@ -143,6 +151,67 @@ whose master is a standard cell, leaving out taps, fillers and decaps (``CORE
 WELLTAP`` and ``CORE SPACER`` in the kit's LEF) and the macros, and fails when
 more than 35% of them end in ``_SL``. Tie cells are counted. The share is by
 instance count, not by area or leakage.
+
+Wire widths and line-end gaps
+-----------------------------
+
+The sign-off's ``drc`` check runs the flow's KLayout deck for ASAP7 on 92 of
+the die's 456 windows of 10 um, drawn by a seed. Some of that deck's rules
+cannot see what they name:
+
+- W.3 (a width across the routing direction may not be an even multiple of
+  the minimum width) is measured only at the ends of shapes shorter than
+  481 nm on M4 and M5 and 641 nm on M6 and M7, so a long wide wire passes it.
+- M2 and M3 follow table 3.12.1 of the design rule manual, whose spacings
+  depend on the lengths of the two facing edges: tip to side 25 nm (one edge
+  at most 36 nm, the other longer), tip to tip 27 nm (both 24 to 36 nm) and
+  31 nm (both under 24 nm, or one under 24 nm and one 24 to 36 nm). The deck
+  keeps a marker only where it touches no edge of another length class, and
+  every tip touches the long sides of its own wire, so it keeps almost none.
+- Tip to tip between wires on adjacent M4 to M7 tracks with no parallel run
+  (S.3, 40 nm) is in the sign-off's stock class, which it counts and does not
+  judge; on M5 and M7 the deck also grows the shapes along their routing
+  direction instead of across it, and on every layer it keeps only markers on
+  the original edges, so it sees none of these gaps.
+
+``scripts/line_end_gaps.py`` measures these on the whole of the final GDS
+(datatype 0, as the deck reads it) with KLayout's Python module, after
+merging each layer. W.3: every edge across the routing direction of M4 to M7
+whose length is an even multiple of the minimum width (24 nm on M4 and M5,
+32 nm on M6 and M7) up to the maximum width, wire ends and widening steps
+alike. M2 and M3: the edges are sorted into the manual's three length
+classes and facing pairs are measured in projection (corners are S.6, which
+the deck measures). M4 to M7: a tip facing along the routing direction and a
+tip facing back at it from a wire whose side lies less than one pitch away
+across the direction, with the gap along the direction under 40 nm. The
+script writes each rule's count and smallest gap and then each marker, and
+exits 1 on any marker and 2 on a missing file, top cell or layer.
+``signoff/pending`` holds a ``tool:`` row for each of the three deck rules,
+naming this check.
+
+Not measured: S.4 (tips on adjacent tracks that share a parallel run) and
+S.5 (parallel run on adjacent tracks), whose measure the manual's text does
+not define; M1, whose shapes are the kit's cells and their rails; and M8 and
+M9, whose width and spacing rules are in the sign-off's stock class.
+
+``tests/unit/line_ends/run.sh`` (part of ``make ci``) writes twelve small
+layouts with ``make_cases.py``: a clean one, which passes; one for each
+measured kind of marker (a 64 nm M7 wire 5 um long and a 64 nm M6 wire,
+which the deck passes, M2 tips 20 nm apart, an M2 tip 20 nm from a long side,
+M3 tips of 30 nm 20 nm apart, M3 tips of 30 and 18 nm 25 nm apart, and
+adjacent-track tips 20 nm apart on M7 and 30 nm apart on M4), each of which
+fails on its own rule alone; and a missing file, a missing top cell and an
+empty M5, which stop the script with exit 2.
+
+On the flow's stock ``gcd`` design, which has no M7 shape, so that the
+script stops on it, a copy of the script that passed over empty layers found
+8 M3.S.2 markers of 21 nm: the side of the 34 nm high M3 pad of the supply
+grid's M2 to M5 via stack, beside a routed M3 wire. The router's rules for
+M3 treat a 34 nm edge as a side, not as a line end, and keep only the 18 nm
+side spacing. With the pads drawn 38 nm high by ``flow/power_grid_pads.tcl``
+(``doc/implementation.rst``, Power grid) the same copy found no marker on
+gcd, its router ended with no violation, and the flow's deck (``make drc`` of
+the flow) gave 40 markers in the same rules as the 41 without the pads.
 
 Clock tree and floorplan
 ------------------------

@@ -52,6 +52,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/power_grid.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/power_grid_pads.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
