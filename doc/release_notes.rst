@@ -1,12 +1,170 @@
 Typhoon-DPD release notes
 =========================
 
-Release 1.3 is release 1.2's layout through the flow's ECO stage with its
-clock slew and shift-mode hold steps, which mend release 1.2's two misses;
-it is signed off. Releases 1.2 (d6de143), 1.1 (f6d0879) and 1.0 (91c01ab)
-stay buildable from their commits, and their notes follow as they were
-released, except that release 1.2's two listed misses point to release 1.3,
-which closes them.
+Release 1.4 mends a layout-rule fault of release 1.3 that the sign-off's
+DRC deck did not show, the clock trunk's 64 nm wires on M6 and M7, draws
+the supply grid's M3 pads so that the M3 tip spacing holds at them, and
+measures on the whole die the line-end gaps that the deck misses.
+It is signed off by the sign-off, with one listed miss of the project's
+own line-end check. Releases 1.3 (29ef367), 1.2 (d6de143), 1.1 (f6d0879) and 1.0
+(91c01ab) stay buildable from their commits, and their notes follow as they
+were released, except that release 1.2's two listed misses point to release
+1.3, which closes them, and release 1.3's layout fault is named below.
+
+Release 1.4
+-----------
+
+Release 1.4's layout was built from an empty build folder on d57e11f.
+``make release`` on d57e11f ended in ``SIGNOFF PASS`` (29 checks passed;
+not applicable: frozen, antenna, rebuilt, levels, faults), and every own
+check passed except ``make check-line-ends``, which finds 63 M4 tip gaps
+(the listed miss below), so ``make release`` exits non-zero. The commit
+after d57e11f adds records and documents only (``runs/release14_run.rst``).
+The record check passed 19 of 19 against release 1.3's
+``runs/signoff.csv``, which was not renewed.
+
+What changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A check of release 1.3's GDS against the kit's rules found an M7 segment of
+the clock trunk 64 nm wide at (92.816, 117.168) um, against M7.W.3 of the
+design rule manual (a width on M6 or M7 is an odd multiple of 32 nm). The
+sign-off's ``drc`` check did not show it: it runs the flow's KLayout deck on
+92 of the die's 456 windows, and the deck measures W.3 only at the ends of
+shapes shorter than 641 nm. The deck also misses the M2 and M3 tip spacings
+and tip to tip on adjacent M4 to M7 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the clock trunk's rule keeps double spacing on M6 and M7 at the
+       32 nm minimum width, in place of 64 nm wide wires
+     - ``flow/global_route_pre.tcl`` (0f4394b)
+   * - an own check measures on the whole die W.3 on every M4 to M7 edge,
+       the M2 and M3 tip spacings S.2 to S.5, and tip to tip on adjacent M4
+       to M7 tracks (S.3); ``make signoff`` runs it; twelve generated
+       layouts test it; ``signoff/pending`` has four ``tool:`` rows that
+       name it where the deck falls short
+     - ``scripts/line_end_gaps.py``, ``make check-line-ends``,
+       ``tests/unit/line_ends``, ``signoff/pending`` (2e362b5)
+   * - the M3 pad of each M2 to M5 supply via stack is drawn 38 nm high, so
+       that its sides are not tips (M3.S.2 asks 25 nm from a tip to a side,
+       the router kept 18 nm)
+     - ``flow/power_grid_pads.tcl`` as ``POST_PDN_TCL`` (d57e11f)
+
+The RTL, the constraints, the top-level bench and its cases are release
+1.3's. Every stage from the floorplan on ran again.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+   * - setup, all modes and corners
+     - +23.8 ps (``u_orx_fifo.read_pointer[1]`` to ``u_orx_fifo.sample_i[5]``)
+     - +28.8 ps
+   * - hold, all modes and corners
+     - +3.9 ps (a scan shift path in ``u_correlator.u_basis``, fast corner, every mode)
+     - +3.2 ps
+   * - worst clock slew at the typical corner (limit 60 ps), worst data slew
+       (limit 320 ps)
+     - 54.0 ps, 298 ps
+     - 52.4 ps, 261.8 ps
+   * - power, workload run, typical corner (limit 70.0 mW)
+     - 68.27 mW
+     - 68.25 mW
+   * - insertion from ``clk_wb`` and ``clk_nb``, core skew, port spread
+     - 325.6, 326.7, 59.9, 16.3 ps
+     - 326.8, 328.0, 61.1, 16.8 ps
+   * - placed cell area, wire length
+     - 20,326.8 um2, 682,486 um
+     - 20,328.4 um2, 682,173 um
+   * - static IR drop, VDD and VSS
+     - 0.88%, 1.11%
+     - 0.88%, 1.11%
+   * - SLVT share
+     - 6.51%
+     - 6.51%
+   * - DRC deck, markers in rules that stock blocks break too (92 windows,
+       seed 0)
+     - 39,142 in 17 rules
+     - 39,097 in 17 rules
+   * - own line-end check on the whole die
+     - 63 markers, all M4.S.3 (15 to 28 nm)
+     - not run (the check is new); the trunk broke W.3 on M6 and M7
+
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+``make release`` (or ``make signoff``) on a clean checkout of the release commit
+builds the layout from the RTL and signs it off. The release layout was
+built from an empty build folder on d57e11f, whose stage inputs equal
+the release commit's; the commits after d57e11f change records and documents only
+(``runs/release14_run.rst``). A dry run of ``.ci/run`` on a fresh clone
+of d57e11f, with an empty home folder and 4 cores, passed in about 60
+minutes beside the build. ``make views`` was not run for this release; the
+ports, pin order and register map are release 1.3's, since the RTL and the
+pin placement did not change.
+
+Open items, misses and checks not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Listed miss: M4 tip to tip on adjacent tracks (M4.S.3, at least 40 nm).
+  ``make check-line-ends`` finds 63 gaps of 15 to 28 nm on the final
+  layout, each between an end of a supply via stack's 104 by 24 nm M4 pad
+  and the end of a routed M4 wire 42 nm away across the routing direction,
+  which the router's M4 end-of-line rule does not reach. The check fails,
+  so ``make signoff`` reports it. A keep-out around the pad ends ahead of
+  routing, or pads that end where no routed end can come near, would take
+  a new route; neither was tried.
+- ``signoff/pending`` holds four ``tool:`` rows: the flow's deck, which the
+  sign-off's ``drc`` check runs, measures W.3 only on shapes shorter than
+  481 or 641 nm, keeps almost no M2 or M3 tip-spacing marker, and grows the
+  M5 and M7 shapes along the wrong axis for tip to tip on adjacent tracks,
+  which the sign-off does not judge on M4 to M7; ``make check-line-ends``
+  stands in for all four, on the whole die. It does not measure S.4 and S.5
+  on M4 to M7, whose measure the manual's text does not define, nor M1, M8
+  and M9.
+- ``signoff run --only drc --seed 6`` on the release layout, whose windows
+  cover the place of release 1.3's M7.W.3 marker, passed (0 markers beyond
+  the stock class; 42,816 stock markers in 19 rules on those windows).
+- The ``rate_switch`` windows read 54.72 mW in wideband and 42.79 mW in
+  narrowband, whose check fails its ``clk_orx`` period item as before.
+- The DRC deck left 39,142 markers in 17 rules that stock blocks break too
+  on the release run's windows (release 1.3: 39,097 in 17); the rules were
+  not compared, since release 1.3's marker file was not kept.
+- The Gram write-data hold difference between flow and sign-off noted in
+  release 1.3 was not analysed; the worst hold is now a scan shift path.
+- ``runs/signoff.csv`` holds release 1.3's figures; the record check passed
+  within 2%, and it was not renewed.
+- The leaf balance's messages FLW 980 to 984 reuse numbers of the ECO's
+  hold session and the final stage.
+- ``flow/unit_gate_enables.py`` would drop the reset of an asynchronous
+  register behind a unit gate without an error (review row RV-3); none sits
+  there.
+- A restart after both resets needs PLL A running (RV-8), as the power-up
+  sequence of the integration notes has it.
+- ``dac_valid`` is an asynchronous flop outside the scan chains; its data
+  input shows at the port in capture. ``dac_data`` and ``ft_out`` keep their
+  last words while both resets are low, as the interface says.
+- ``shift.sdc`` bounds the leg status at 1000 ps for ``clk_nb`` as well,
+  tighter than one period of the faster clock, and
+  ``tests/unit/constraints`` does not read it.
+- FLW 938 (a gate below a gate in the clock-tree step) was not run on a bad
+  input, nor FLW 850 (no M3 shape in the supply grid's via stacks). The
+  gating bench was not run on the netlist (review row G-5), and the
+  scan-capture observability of the moved groups' enable logic (G-8) is not
+  measured.
+- Carried from release 1.1: the hold buffers behind ``ft_in`` and
+  ``orx_data``, the slew stage that only swaps threshold voltages, the ECO's
+  25 ps hold cost model, the narrowband window's ``clk_orx`` period item and
+  the five mutant survivors (``doc/testbench.rst``).
 
 Release 1.3
 -----------
@@ -129,6 +287,10 @@ Open items, misses and checks not run
 
 ``signoff/pending`` is empty. Open:
 
+- Found after the release: the clock trunk's wires on M6 and M7 are 64 nm
+  wide, an even multiple of the 32 nm minimum width, against M6.W.3 and
+  M7.W.3 of the design rule manual (one M7 segment at (92.816, 117.168)
+  um). The sign-off's deck did not show it. Release 1.4 mends it.
 - The flow reads the Gram's write-data hold at +8.2 ps in the shift mode and
   +6.3 ps for hold with both corners; the sign-off reads it at +3.2 ps. The
   Gram is a black box with typical timing only, so that hold is an estimate

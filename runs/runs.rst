@@ -208,6 +208,18 @@ without taps.
      - 0 router violations in both routes; ``drc`` 3 of 3, ``routing`` 5
        of 5
      - 20,328 placed
+   * - release 1.4 run
+     - d57e11f (trunk rule at minimum width, 38 nm M3 pads), built from an
+       empty folder
+     - GDS and ``make release``: ``SIGNOFF PASS``; own line-end check
+       failed (63 M4 tip gaps, listed)
+     - +23.8
+     - 0
+     - +3.9 ps (a scan shift path, fast corner, every mode)
+     - 0
+     - 0 router violations in both routes; ``drc`` 3 of 3 (also at seed
+       6), ``routing`` 5 of 5
+     - 20,327 placed
 
 The records of the runs that decided something are:
 
@@ -252,6 +264,10 @@ The records of the runs that decided something are:
   commit, its record, the sign-off with the two items release 1.2 missed,
   the own checks and the power by unit; ``runs/release13_routed.png``, its
   routed layout.
+* ``runs/release14_run.rst``, the release 1.4 run: the layout-rule mends,
+  the build from an empty folder, the line-end gaps on the first route and
+  the final layout, the sign-off and the own checks;
+  ``runs/release14_routed.png``, its routed layout.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives

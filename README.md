@@ -11,59 +11,95 @@ stopping the stream. It is one flat level, `typhoon_dpd`, in ASAP7 at 1.0 GHz,
 with seven SRAM macros and three modes (wideband, narrowband, scan shift) on one
 layout.
 
-![Routed design, release 1.3](runs/release13_routed.png)
+![Routed design, release 1.4](runs/release14_routed.png)
 
-The routed design of release 1.3, north up, drawn from the release GDS by
+The routed design of release 1.4, north up, drawn from the release GDS by
 `scripts/routed_picture.py`: M2 and M3 light blue, M4 green, M5 orange, M6
 red-orange (the wide east-west bands are the supply straps), M7 purple, M8
 and M9 straps hollow. The blank areas are the seven SRAM macros, whose GDS
-the kit leaves empty. `runs/release12_routed.png` is release 1.2's,
-`runs/gated_routed.png` release 1.1's, `runs/routed.png` release 1.0's, and
-`runs/placed.png` shows a placement by unit.
+the kit leaves empty. `runs/release13_routed.png` is release 1.3's,
+`runs/release12_routed.png` release 1.2's, `runs/gated_routed.png` release
+1.1's, `runs/routed.png` release 1.0's, and `runs/placed.png` shows a
+placement by unit.
 
-Release 1.3 is **signed off**. `make release` (`make signoff` with the
-sign-off's release bars) on a checkout of 29ef367 ended in `SIGNOFF PASS`
-(28 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults), and every own check of the project passed. That is the release run
-(`runs/release13_run.rst`). Its layout is release 1.2's first route taken
-through the ECO stage with the clock slew and shift-mode hold steps, built
-in one build folder by stage: synthesis to placement on f40b8d5, the clock
-tree and first route on d6de143, the ECO and slew stages on 93d8764 and the
-final stage on 28b1e1d. Every stage's inputs at 29ef367 have the content
-that built it, so `make release` there ran no stage again; 29ef367 adds the
-renewed `runs/signoff.csv`, and `signoff/pending` is empty. The figures
-below name the run that made them (see `runs/runs.rst`) and the commit that
-it read.
+Release 1.4 is **signed off**, with one listed miss of the project's own
+line-end check. `make release` (`make signoff` with the sign-off's release
+bars) on d57e11f ended in `SIGNOFF PASS` (29 checks passed; not
+applicable: frozen, antenna, rebuilt, levels, faults); every own check
+passed except `make check-line-ends` (63 M4 tip gaps, see Release 1.4
+below), so `make release` itself exits non-zero. Its layout was built from an empty build folder on
+d57e11f, every stage from synthesis to the GDS (`runs/release14_run.rst`).
+The figures below name the run that made them (see `runs/runs.rst`) and
+the commit that it read.
 
-Release 1.3 closes release 1.2's two misses, shift-mode hold and clock
-slew (see Release 1.3 below). Its RTL, constraints and tests are release
-1.2's, which mend two faults in function and one constraint (see Release
-1.2 below). Releases 1.2 (d6de143), 1.1 (f6d0879) and 1.0 (91c01ab) stay
-buildable from their commits; their columns below are from their release
-runs (`runs/release12_run.rst`, `runs/release11_run.rst`,
-`runs/release_run.rst`), and the run column names the release 1.3 run.
+Release 1.4 mends a layout-rule fault that the sign-off's DRC deck did not
+show, the clock trunk's 64 nm wires on M6 and M7, and measures on the whole
+die the line-end gaps that the deck misses (see Release 1.4 below). Its RTL,
+constraints and tests are release 1.3's. Releases 1.3 (29ef367), 1.2
+(d6de143), 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable from their
+commits; the columns of 1.3, 1.2 and 1.1 below are from their release runs
+(`runs/release13_run.rst`, `runs/release12_run.rst`,
+`runs/release11_run.rst`), release 1.0's figures are in
+`doc/release_notes.rst` and `runs/release_run.rst`, and the run column
+names the release 1.4 run.
 
-| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Run, commit |
+| Target | Specification | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Run, commit |
 |---|---|---|---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | 76 | sign-off bench, release 1.3 run, 29ef367 |
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | 76 | sign-off bench, release 1.4 run, d57e11f |
 | Throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | sign-off bench `workload`, same |
 | Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | 58,910 | 58,910 | sign-off bench `workload`, same |
 | Solve | reported | 16,306 cycles | 16,306 | 16,306 | 16,306 | sign-off bench `workload`, same |
-| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.25 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.8 mW in the clock tree, leaf balance included) | 68.2 mW (21.9 macros, 8.6 clock tree) | 68.2 mW (21.8, 8.6) | 94.0 mW (38.9, 12.6) | `signoff run`, release 1.3 run, 29ef367 |
-| Power, `rate_switch` windows | reported | 54.7 mW wideband, 42.8 mW narrowband (the narrowband check failed its `clk_orx` period item, as in every release; `runs/mode_power.rst`) | 54.6, 42.7 mW | 53.9, 42.2 mW | 87.4, 66.9 mW | `signoff run signoff/power_*.toml --only power` on the release 1.3 layout, 29ef367 |
-| Cells | estimated at about 50,000; limit 275,000 | 137,874 synthesized (129,806 as the `size` check counts them against the limit) | same | 143,650 (134,719) | 137,188 (129,142) | release 1.3 run, 29ef367 |
+| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.27 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.9 mW of clock power) | 68.25 mW | 68.2 mW (21.9 macros, 8.6 clock tree) | 68.2 mW (21.8, 8.6) | `signoff run`, release 1.4 run, d57e11f |
+| Power, `rate_switch` windows | reported | 54.7 mW wideband, 42.8 mW narrowband (the narrowband check failed its `clk_orx` period item, as in every release; `runs/mode_power.rst`) | 54.7, 42.8 mW | 54.6, 42.7 mW | 53.9, 42.2 mW | `signoff run signoff/power_*.toml --only power` on the release 1.4 layout, d57e11f |
+| Cells | estimated at about 50,000; limit 275,000 | 137,867 synthesized (129,806 as the `size` check counts them against the limit) | same | same | 143,650 (134,719) | release 1.4 run, d57e11f |
 | Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | same outline | same outline | `signoff run` goals, same |
-| Setup, all modes and corners, extracted | not negative | +28.8 ps (wideband, slow corner, `u_correlator.choice_b[6]` to `u_correlator.b_sum[15]`) | +30.4 ps | +23.0 ps | +18.9 ps | `signoff run --release`, same |
-| Hold, all modes and corners, extracted | not negative | +3.2 ps (fast corner, the Gram memory's write data, in every mode); shift mode elsewhere at least +16.6 ps at the typical and slow corners | **-4.7 ps** in shift mode (listed miss); +3.6 ps functional | +6.6 ps | +2.5 ps | same |
-| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 261.8 ps against 320 ps); clock pins 52.4 ps at the typical corner against 60 ps | **61.8 ps** on clock pins (listed miss) | pass (311.8 ps against 320 ps) | pass | same |
-| Insertion from either PLL pin | at most 350 ps | 326.8 ps from `clk_wb`, 328.0 ps from `clk_nb` | 326.5, 327.6 ps | 315.2, 316.4 ps | 327.0, 328.1 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
-| Core skew | at most 80 ps | 61.1 ps | 61.3 ps | 45.6 ps | 59.7 ps | same |
-| Port registers from their mean | within 30 ps | 16.8 ps | 16.6 ps | 14.6 ps | 23.7 ps | same |
-| SLVT share | at most 35% of cells | 6.51% | 6.52% | 4.74% | 4.80% | `make check-slvt` on `6_final.odb`, same |
-| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | same floorplan | **53.4%** (listed miss) | 51.98% | floorplan check, same |
+| Setup, all modes and corners, extracted | not negative | +23.8 ps (wideband, slow corner, `u_orx_fifo.read_pointer[1]` to `u_orx_fifo.sample_i[5]`) | +28.8 ps | +30.4 ps | +23.0 ps | `signoff run --release`, same |
+| Hold, all modes and corners, extracted | not negative | +3.9 ps (fast corner, a scan shift path in `u_correlator.u_basis`, in every mode); shift mode at least +13.9 ps at the typical and +30.1 ps at the slow corner | +3.2 ps | **-4.7 ps** in shift mode (listed miss); +3.6 ps functional | +6.6 ps | same |
+| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 298 ps against 320 ps); clock pins 54.0 ps at the typical corner against 60 ps | pass (52.4 ps on clock pins) | **61.8 ps** on clock pins (listed miss) | pass (311.8 ps against 320 ps) | same |
+| Insertion from either PLL pin | at most 350 ps | 325.6 ps from `clk_wb`, 326.7 ps from `clk_nb` | 326.8, 328.0 ps | 326.5, 327.6 ps | 315.2, 316.4 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
+| Core skew | at most 80 ps | 59.9 ps | 61.1 ps | 61.3 ps | 45.6 ps | same |
+| Port registers from their mean | within 30 ps | 16.3 ps | 16.8 ps | 16.6 ps | 14.6 ps | same |
+| SLVT share | at most 35% of cells | 6.51% | 6.51% | 6.52% | 4.74% | `make check-slvt` on `6_final.odb`, same |
+| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | same floorplan | same floorplan | **53.4%** (listed miss) | floorplan check, same |
 | Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.511 / 0.489 ns at the slow corner) | passed | passed | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
-| Static IR drop | at most 3% per rail | 0.88% VDD, 1.11% VSS (7.75 mV) | 0.88%, 1.10% | 0.88%, 0.92% | 1.47%, 1.54% | `signoff run --release`, same |
-| Routing, DRC, LVS | clean | DRC deck 3 of 3, LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes | clean | clean | clean | same |
+| Static IR drop | at most 3% per rail | 0.88% VDD, 1.11% VSS (7.75 mV) | 0.88%, 1.11% | 0.88%, 1.10% | 0.88%, 0.92% | `signoff run --release`, same |
+| Routing, DRC, LVS | clean | DRC deck 3 of 3 (also with `--seed 6`), LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes; own line-end check: 63 M4 tip gaps of 15 to 28 nm against 40 nm (**listed miss**) | clean by the sign-off; the trunk broke M6.W.3 and M7.W.3 | clean | clean | same |
+
+## Release 1.4: layout rules that the DRC deck does not see
+
+A check of release 1.3's GDS against the kit's rules found an M7 segment of
+the clock trunk 64 nm wide at (92.816, 117.168) um. The design rule manual
+allows a wire on M6 or M7 only an odd multiple of the 32 nm minimum width
+(M6.W.3, M7.W.3); the trunk's non-default rule gave it 64 nm on both
+layers. The sign-off's `drc` check runs the flow's KLayout deck on 92 of the
+die's 456 windows, and that deck measures W.3 only at the ends of shapes
+shorter than 641 nm, so neither release 1.3's run nor its record showed it.
+The same deck also misses the tip spacings of M2 and M3 (S.2 to S.5, which
+depend on the lengths of the facing edges) and tip to tip on adjacent M4 to
+M7 tracks (S.3, which the sign-off counts as a stock rule and does not
+judge). Release 1.4:
+
+- gives the trunk double spacing at the 32 nm minimum width on M6 and M7
+  (`flow/global_route_pre.tcl`);
+- measures W.3 on every M4 to M7 edge and the M2 and M3 tip spacings and
+  the adjacent-track tip gaps on M4 to M7, on the whole die, with
+  `make check-line-ends` (`scripts/line_end_gaps.py`, tested on twelve
+  generated layouts in `tests/unit/line_ends`); `make signoff` runs it,
+  and `signoff/pending` holds four `tool:` rows that name it where the deck
+  falls short;
+- draws the M3 pad of each of the supply grid's 25,382 M2 to M5 via stacks
+  38 nm high (`flow/power_grid_pads.tcl`), since a 34 nm pad side counts as
+  a tip that needs 25 nm to a routed wire (M3.S.2) and the router kept 18 nm
+  (eight such gaps on the flow's stock gcd design, none with the pads).
+
+The release layout has no M4 to M7 width of an even multiple of the minimum
+width and no M2 or M3 tip-spacing gap on the whole die. It has 63
+adjacent-track tip gaps on M4 of 15 to 28 nm against 40 nm (M4.S.3), each
+between the end of a supply via stack's M4 pad and a routed M4 wire end
+42 nm beside it, which the router's M4 end-of-line rule does not reach:
+`make check-line-ends` fails on them, and they are this release's listed
+miss. `signoff run --only drc --seed 6`, whose windows cover the place of
+release 1.3's M7.W.3 marker, passed on the release layout.
 
 ## Release 1.3: the ECO for release 1.2's misses
 
@@ -156,7 +192,7 @@ class and unit and the clock-tree trials that chose the gating;
 | `doc/implementation.rst` | flow, floorplan, power grid, Vt and clock plan |
 | `doc/integration.rst` | what the chain around the block provides, and the software sequence |
 | `doc/own_checks.rst` | the project's own checks, the hand-off views and their read-back checks |
-| `doc/release_notes.rst` | releases 1.3, 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
+| `doc/release_notes.rst` | releases 1.4, 1.3, 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -182,8 +218,9 @@ steps, slew repair on its second route by threshold-voltage swaps and the
 shift-mode hold check, fill cells, GDS), runs the whole
 `signoff run`, and beside it the project's own checks on the final layout: the
 scan-shift simulation, the four-state and rate-switch clock simulations on RTL
-and final netlist, the clock report, the SLVT share and the floorplan check
-(`doc/own_checks.rst`). Detailed routing runs at 8 threads (`ROUTE_CORES`) and
+and final netlist, the clock report, the SLVT share, the wire widths and
+line-end gaps that the flow's DRC deck does not measure, and the floorplan
+check (`doc/own_checks.rst`). Detailed routing runs at 8 threads (`ROUTE_CORES`) and
 took 76 minutes with a peak of 42.9 GB in the third closure run, so the
 machine needs about 48 GB and nothing else large may run beside it. The ECO
 routes the whole block a second time after its repair (76 minutes in the third
@@ -207,7 +244,12 @@ release 1.3, the ECO took 94 minutes (its three sessions 20 minutes and
 the second route 73, with 41.2 GB seen), the slew stage with the shift-mode
 check 4, the final stage 8, and `make release` 81 minutes with
 its `routing` check the longest (72 minutes; `runs/eco_misses.rst`,
-`runs/release13_run.rst`). Each stage is keyed to the content of its inputs,
+`runs/release13_run.rst`). For release 1.4, from an empty folder beside a CI dry run:
+synthesis 16 minutes, floorplan and placement 13, the clock tree 17, global
+routing 13.5, detailed routing 74 (peak 43.0 GB), the ECO 119 with its
+second route (88), the slew and final stages 13, and `make release` 65
+minutes with its `routing` check the longest (65 minutes;
+`runs/release14_run.rst`). Each stage is keyed to the content of its inputs,
 so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
