@@ -60,7 +60,7 @@ CTS_INPUTS = cat flow/scan_stitch.tcl flow/clock_tree_pre.tcl flow/clock_mux_pla
 GRT_INPUTS = cat flow/global_route_pre.tcl; $(call config_section,Global routing)
 ROUTE_INPUTS = $(call config_section,Detailed routing)
 ECO_INPUTS = cat flow/eco.tcl flow/eco_setup_list.tcl flow/eco_clock_slew.tcl flow/eco_hold.tcl flow/shift_mode.tcl \
-  flow/eco_route.tcl constraints/shift.sdc; $(call config_section,ECO)
+  flow/eco_route.tcl flow/pad_keepouts.tcl constraints/shift.sdc; $(call config_section,ECO)
 SLEW_INPUTS = cat flow/eco_slew_extract.tcl flow/eco_slew.tcl flow/eco_shift_check.tcl flow/shift_mode.tcl \
   constraints/shift.sdc
 FINISH_INPUTS = cat flow/final_pre.tcl; $(call config_section,Finishing)

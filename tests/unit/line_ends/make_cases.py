@@ -40,6 +40,9 @@ CASES = {
     "M3_S5": [("M3", box(6000, 0, 6030, 500)), ("M3", box(6006, 525, 6024, 900))],  # 30 and 18 nm tips, 25 nm
     "M7_S3": [("M7", box(64, 1020, 96, 1500))],  # adjacent track, 20 nm above the tip at 1000
     "M4_S3": [("M4", box(1030, 48, 2000, 72))],  # adjacent track, 30 nm right of the tip at 1000
+    # a supply stack's 104 x 24 nm M4 pad off the tracks, and a routed end
+    # 42 nm across from it and 15 nm short of its end
+    "M4_S3_pad": [("M4", box(4000, 1000, 4104, 1024)), ("M4", box(3000, 1066, 3985, 1090))],
 }
 LAYERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 

@@ -36,6 +36,7 @@ expect M3_S3 1 M3.S.3
 expect M3_S5 1 M3.S.5
 expect M7_S3 1 M7.S.3
 expect M4_S3 1 M4.S.3
+expect M4_S3_pad 1 M4.S.3
 # a file that isn't there, a top cell that isn't in it, a layer that is empty
 expect missing 2 -
 expect clean 2 - nosuchcell
@@ -45,4 +46,4 @@ layout = db.Layout(); layout.read(f"{sys.argv[1]}/clean.gds")
 layout.clear_layer(layout.find_layer(50, 0)); layout.write(f"{sys.argv[1]}/no_M5.gds")
 PY
 expect no_M5 2 -
-echo "PASS line_end_gaps on 12 generated layouts"
+echo "PASS line_end_gaps on 13 generated layouts"
