@@ -343,6 +343,32 @@ markers of ``make check-line-ends`` from 8 to 0, with no router violation
 and no new rule in the flow's deck (``doc/own_checks.rst``, Wire widths and
 line-end gaps).
 
+The same stacks leave on M4 a pad 104 nm long and 24 nm high on each rail.
+The rails stand 270 nm apart and the M4 tracks 48 nm, so most pads lie off
+the tracks. The design rule manual asks 40 nm between two tips on adjacent
+tracks that share no parallel run (M4.S.3); the router keeps that spacing
+through the layer's end-of-line rule (``ENDOFLINE 0.025 WITHIN 0.04
+ENDTOEND 0.04``), which looks only 40 nm to the side of a tip. A track whose
+wires pass 40 to 47 nm beside a pad is an adjacent track that the rule does
+not see, and release 1.4's route ended 63 wires on such tracks 15 to 28 nm
+short of a pad's end. ``flow/pad_keepouts.tcl`` therefore puts an M4
+routing blockage along each pad side that has a track 34 to 47 nm away,
+10 nm high and 16 nm longer than the pad at both ends: the track's wires
+then lie within 40 nm of the blockage, and the same end-of-line rule holds
+their ends at least 24 nm short of its end, 40 nm short of the pad's.
+Wires that pass the pad keep the 24 nm side spacing to the blockage, so the
+track stays open to them. On this floorplan it sets 12,713 such blockages
+at 25,382 pads. The M3 pads lie across the vertical M3 tracks, so a routed
+M3 wire on a track under a pad ends facing the pad's 90 nm long side, where
+the manual asks 25 nm from a tip (M3.S.2) and the router keeps 18 nm; the
+same step therefore puts a 7 nm high M3 blockage along both long sides of
+each M3 pad (50,764 blockages). ``flow/eco_route.tcl`` sets the blockages
+for the ECO's second route, which draws the block's wires (the first route
+only gives the ECO its parasitics, and ``flow/eco.tcl`` removes its wires),
+and takes them away after detailed routing, so they draw no shape. The
+stacks' M5 to M7 shapes lie inside the straps of their own layers, so no
+other layer has a pad end off the tracks.
+
 Scan flip-flops
 ---------------
 

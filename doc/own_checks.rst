@@ -194,14 +194,16 @@ S.5 (parallel run on adjacent tracks), whose measure the manual's text does
 not define; M1, whose shapes are the kit's cells and their rails; and M8 and
 M9, whose width and spacing rules are in the sign-off's stock class.
 
-``tests/unit/line_ends/run.sh`` (part of ``make ci``) writes twelve small
+``tests/unit/line_ends/run.sh`` (part of ``make ci``) writes thirteen small
 layouts with ``make_cases.py``: a clean one, which passes; one for each
 measured kind of marker (a 64 nm M7 wire 5 um long and a 64 nm M6 wire,
 which the deck passes, M2 tips 20 nm apart, an M2 tip 20 nm from a long side,
 M3 tips of 30 nm 20 nm apart, M3 tips of 30 and 18 nm 25 nm apart, and
 adjacent-track tips 20 nm apart on M7 and 30 nm apart on M4), each of which
-fails on its own rule alone; and a missing file, a missing top cell and an
-empty M5, which stop the script with exit 2.
+fails on its own rule alone; the geometry of release 1.4's M4 markers, a
+104 by 24 nm M4 pad off the tracks and a routed M4 end 42 nm across from it
+and 15 nm short of its end, which must fail on M4.S.3; and a missing file, a
+missing top cell and an empty M5, which stop the script with exit 2.
 
 On the flow's stock ``gcd`` design, which has no M7 shape, so that the
 script stops on it, a copy of the script that passed over empty layers found

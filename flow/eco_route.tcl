@@ -2,7 +2,8 @@
 # flow/eco.tcl removed every signal wire, so the whole block is routed again,
 # with the hold buffers of both flow/eco_hold.tcl sessions. This route draws
 # the block's wires (the first route only gives the ECO its parasitics), so the
-# keep-outs at the supply pads' M4 ends stand for it (flow/pad_keepouts.tcl).
+# keep-outs beside the supply pads on M4 and M3 stand for it
+# (flow/pad_keepouts.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] pad_keepouts.tcl]
 load_design 5_4_eco_shift.odb 5_1_grt.sdc

@@ -1,6 +1,6 @@
-# Keep-outs at the ends of the supply grid's M4 pads (sourced by flow/eco_route.tcl)
+# Keep-outs beside the supply grid's pads (sourced by flow/eco_route.tcl)
 #
-# Each M2 to M5 stack of the core grid leaves on M4 a pad 104 nm long and
+# M4. Each M2 to M5 stack of the core grid leaves on M4 a pad 104 nm long and
 # 24 nm high, centred on its rail. The rails stand 270 nm apart and the M4
 # tracks 48 nm, so most pads lie off the tracks. The design rule manual
 # (table 3.14.1, M4.S.3) asks 40 nm between two tips on adjacent tracks that
@@ -19,11 +19,19 @@
 # at least 40 nm short of the pad's end. A wire that passes the pad keeps the
 # 24 nm side spacing to the blockage, so the track stays open to it. Sides with
 # a track 24 to 33 nm away get no blockage: the rule sees those tracks itself.
-# A blockage is a routing aid only: pad_keepouts_remove takes every one away
-# after detailed routing, and no shape is drawn.
 #
-# Macro pins carry M4 to M5 vias with no stack below; they lie in the macros'
-# own blockage and are left alone.
+# M3. flow/power_grid_pads.tcl draws each stack's M3 pad 90 nm wide and 38 nm
+# high across the vertical M3 tracks, so a routed M3 wire on a track under the
+# pad ends facing the pad's long side. The manual asks 25 nm from a tip to a
+# side (table 3.12.1, M3.S.2); the router keeps 18 nm (its minimum spacing,
+# and the spacing of its end of line rule). This step puts an M3 blockage
+# M3_REACH nm high along both long sides of each pad, as wide as the pad, so
+# that the router's 18 nm to the blockage makes 25 nm to the pad.
+#
+# Blockages are a routing aid only: pad_keepouts_remove takes every one away
+# after detailed routing, and no shape is drawn. Macro pins carry M4 to M5
+# vias with no stack below; they lie in the macros' own blockage and are left
+# alone. The stacks' M5 to M7 shapes lie inside the straps of their own layers.
 
 namespace eval pad_keepouts {
   variable layer_name M4
@@ -31,6 +39,7 @@ namespace eval pad_keepouts {
   variable ext_nm 16     ;# along, past each end of the pad: 40 - 24
   variable low_nm 34     ;# sides with a track this far away (edge to edge) or more ...
   variable pitch_nm 48   ;# ... and less than a pitch get a blockage
+  variable m3_reach_nm 7 ;# M3.S.2 25 nm less the router's 18 nm
 }
 
 proc pad_keepouts::nm { value } {
@@ -155,6 +164,45 @@ proc pad_keepouts_add {} {
     utl::error FLW 853 "No [$layer getName] pad of a stacked supply via in the core grid"
   }
   utl::info FLW 854 "[llength $obstructions] [$layer getName] keep-outs on the sides of $pad_count supply via pads with a track 34 to 47 nm away"
+
+  # M3: both long sides of every M3 pad that flow/power_grid_pads.tcl drew.
+  # The supply nets' M3 shapes that are not vias are those pads and, under
+  # each, the 34 nm patch that the grid generator drew; each stack is taken
+  # once, at the extent of both.
+  set m3 [$tech findLayer M3]
+  set m3_reach [pad_keepouts::nm $pad_keepouts::m3_reach_nm]
+  set m3_pads [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni { POWER GROUND } } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox isVia] || [$sbox getTechLayer] != $m3 } {
+          continue
+        }
+        set key "[expr { [$sbox xMin] + [$sbox xMax] }],[expr { [$sbox yMin] + [$sbox yMax] }]"
+        set extent [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if { [dict exists $m3_pads $key] } {
+          lassign [dict get $m3_pads $key] x0 y0 x1 y1
+          lassign $extent a0 b0 a1 b1
+          set extent [list [expr { min($x0, $a0) }] [expr { min($y0, $b0) }] \
+            [expr { max($x1, $a1) }] [expr { max($y1, $b1) }]]
+        }
+        dict set m3_pads $key $extent
+      }
+    }
+  }
+  set m3_count [dict size $m3_pads]
+  dict for { key extent } $m3_pads {
+    lassign $extent x0 y0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block $m3 $x0 $y1 $x1 [expr { $y1 + $m3_reach }]]
+    lappend obstructions [odb::dbObstruction_create $block $m3 $x0 [expr { $y0 - $m3_reach }] $x1 $y0]
+  }
+  if { $m3_count == 0 } {
+    utl::error FLW 856 "No M3 pad in the supply grid: flow/power_grid_pads.tcl draws them"
+  }
+  utl::info FLW 857 "[expr { 2 * $m3_count }] M3 keep-outs on the long sides of $m3_count supply via pads"
   return $obstructions
 }
 
