@@ -1,24 +1,168 @@
 Typhoon-DPD release notes
 =========================
 
-Release 1.4 mends a layout-rule fault of release 1.3 that the sign-off's
-DRC deck did not show, the clock trunk's 64 nm wires on M6 and M7, draws
-the supply grid's M3 pads so that the M3 tip spacing holds at them, and
-measures on the whole die the line-end gaps that the deck misses.
-It is signed off by the sign-off, with one listed miss of the project's
-own line-end check. Releases 1.3 (29ef367), 1.2 (d6de143), 1.1 (f6d0879) and 1.0
-(91c01ab) stay buildable from their commits, and their notes follow as they
-were released, except that release 1.2's two listed misses point to release
-1.3, which closes them, and release 1.3's layout fault is named below.
+Release 1.5 mends the 63 M4 tip gaps at the supply grid's pads that the
+project's line-end check found on release 1.4's layout, and the M3 tip
+spacing at the same pads, with routing blockages beside the pads for the
+route that draws the block's wires. It is signed off: ``make release`` ended in ``SIGNOFF PASS`` with every
+own check passing. Releases 1.4 (d57e11f), 1.3
+(29ef367), 1.2 (d6de143), 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable
+from their commits, and their notes follow as they were released, except
+that release 1.2's two listed misses point to release 1.3, which closes
+them, release 1.3's layout fault is named below, and release 1.4's notes
+say that it is not signed off.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 31f3e2f. ``make release`` on it ended in
+``SIGNOFF PASS`` (29 checks passed; not applicable: frozen, antenna, rebuilt, levels,
+faults), every own check passed, ``make
+check-line-ends`` among them with no marker on the whole die, and ``make
+release`` exited 0. The ECO stage and every stage after it ran again on
+31f3e2f, in the build folder of release 1.4, whose earlier stages have the
+same inputs; the commits after 31f3e2f add records and documents only
+(``runs/release15_run.rst``). The record check passed 19 of 19 against release 1.3's
+``runs/signoff.csv``, which was not renewed.
+
+What changed from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply grid's M2 to M5 via stacks leave a 104 by 24 nm pad on M4 and a
+90 by 38 nm pad on M3 at each rail. The M4 pads lie off the M4 tracks, and
+the router's M4 end-of-line rule (``ENDOFLINE 0.025 WITHIN 0.04``) looks
+only 40 nm to the side of a tip, so release 1.4's route ended 63 M4 wires
+15 to 28 nm short of a pad's end on a track 42 nm beside it, against 40 nm
+(M4.S.3). On M3 the router keeps 18 nm from a tip to a pad's long side,
+against 25 nm (M3.S.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - M4 routing blockages, 10 nm high, along each pad side that has a
+       track 34 to 47 nm away and 16 nm past both pad ends (12,713), so that
+       the router's own end-of-line rule holds the track's ends 40 nm from
+       the pad's end; set for the ECO's second route, which draws the
+       block's wires, and removed after it
+     - ``flow/pad_keepouts.tcl``, ``flow/eco_route.tcl`` (6e58fd6)
+   * - the check's unit test has release 1.4's geometry, an off-track 104
+       by 24 nm M4 pad and a routed end 42 nm across and 15 nm short of it,
+       which must fail on M4.S.3
+     - ``tests/unit/line_ends`` (6e58fd6)
+   * - M3 routing blockages, 7 nm high, along both long sides of each M3
+       pad (50,764), so that the router's 18 nm from a tip becomes 25 nm
+       from the pad; the route with the M4 blockages alone ended one M3 tip
+       24 nm from a pad
+     - ``flow/pad_keepouts.tcl`` (31f3e2f)
+
+The RTL, the constraints, the top-level bench and its cases, the floorplan,
+the placement, the clock tree and the first route are release 1.4's. No
+script or patch of an ECO or a metal change became unneeded: the M3 pads
+of ``flow/power_grid_pads.tcl`` stay, and the blockages rely on them.
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.4
+   * - setup, all modes and corners
+     - +29.2 ps (``u_orx_fifo.read_pointer[1]`` to ``u_orx_fifo.sample_i[1]``)
+     - +23.8 ps
+   * - hold, all modes and corners
+     - +3.9 ps (the Gram's write data ``wd_in[86]``, fast corner, every mode)
+     - +3.9 ps (a scan shift path in ``u_correlator.u_basis``)
+   * - shift-mode hold at the typical and slow corners
+     - +15.4 ps, +31.5 ps
+     - +13.9 ps, +30.1 ps
+   * - worst clock slew at the typical corner (limit 60 ps), worst data slew
+       (limit 320 ps)
+     - 55.8 ps, 299 ps
+     - 54.0 ps, 298 ps
+   * - power, workload run, typical corner (limit 70.0 mW)
+     - 68.28 mW
+     - 68.27 mW
+   * - insertion from ``clk_wb`` and ``clk_nb``, core skew, port spread
+     - 327.5, 328.5, 61.7, 17.0 ps
+     - 325.6, 326.7, 59.9, 16.3 ps
+   * - placed cell area, wire length
+     - 20,327 um2, 682,737 um
+     - 20,326.8 um2, 682,486 um
+   * - static IR drop, VDD and VSS
+     - 0.88%, 1.11%
+     - 0.88%, 1.11%
+   * - SLVT share
+     - 6.51%
+     - 6.51%
+   * - DRC deck, markers in rules that stock blocks break too (92 windows,
+       seed 0)
+     - 39,086 in 14 rules
+     - 39,142 in 17 rules
+   * - own line-end check on the whole die
+     - no marker
+     - 63 markers, all M4.S.3 (15 to 28 nm)
+
+Building release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+``make release`` (or ``make signoff``) on a clean checkout of the release
+commit builds the layout from the RTL and signs it off. The release layout
+was built on 31f3e2f from the ECO stage on, in a build folder whose earlier
+stages were built from an empty folder on d57e11f with the same inputs
+(``runs/release14_run.rst``). A dry run of ``.ci/run`` on a fresh clone of 31f3e2f, with an empty home
+folder and 4 cores, passed beside the release run. ``make views`` was not run for this
+release; the ports, pin order and register map are release 1.4's.
+
+Open items and checks not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff/pending`` holds the four ``tool:`` rows of release 1.4: the
+  flow's deck, which the sign-off's ``drc`` check runs, measures W.3 only
+  on shapes shorter than 481 or 641 nm, keeps almost no M2 or M3
+  tip-spacing marker, and grows the M5 and M7 shapes along the wrong axis
+  for tip to tip on adjacent tracks, which the sign-off does not judge on
+  M4 to M7; ``make check-line-ends`` stands in for all four, on the whole
+  die. It does not measure S.4 and S.5 on M4 to M7, whose measure the
+  manual's text does not define, nor M1, M8 and M9.
+- The blockages are set for the ECO's second route only. The first route,
+  whose wires only give the ECO its parasitics and are removed, runs
+  without them.
+- The ``rate_switch`` windows read 54.72 mW in wideband and 42.79 mW in
+  narrowband, whose check fails its ``clk_orx`` period item as before.
+- The DRC deck left 39,086 markers in 14 rules that stock blocks break
+  too on the release run's windows (release 1.4: 39,142 in 17); the rules
+  were not compared, and ``signoff run --only drc --seed 6`` was not run
+  on this layout.
+- ``runs/signoff.csv`` holds release 1.3's figures; the record check
+  passed within 2%, and it was not renewed.
+- FLW 850, 853 and 856 (no M3 shape in the grid's stacks, no M4 pad of a
+  stack, no M3 pad) were not run on a bad input.
+- Carried from release 1.4 and earlier: the Gram write-data hold
+  difference between flow and sign-off; the leaf balance's messages FLW
+  980 to 984, which reuse numbers of the ECO's hold session and the final
+  stage; review rows RV-3 and RV-8; ``shift.sdc``'s 1000 ps leg-status
+  bound for ``clk_nb``, which ``tests/unit/constraints`` does not read; FLW
+  938 not run on a bad input; the gating bench not run on the netlist
+  (G-5) and the scan-capture observability of the moved groups' enable
+  logic (G-8) not measured; the hold buffers behind ``ft_in`` and
+  ``orx_data``, the slew stage that only swaps threshold voltages, the
+  ECO's 25 ps hold cost model, the narrowband window's ``clk_orx`` period
+  item and the five mutant survivors (``doc/testbench.rst``).
 
 Release 1.4
 -----------
 
-Release 1.4's layout was built from an empty build folder on d57e11f.
-``make release`` on d57e11f ended in ``SIGNOFF PASS`` (29 checks passed;
-not applicable: frozen, antenna, rebuilt, levels, faults), and every own
-check passed except ``make check-line-ends``, which finds 63 M4 tip gaps
-(the listed miss below), so ``make release`` exits non-zero. The commit
+Release 1.4 is not signed off. Its layout was built from an empty build
+folder on d57e11f. ``make release`` on d57e11f ended in ``SIGNOFF PASS``
+(29 checks passed; not applicable: frozen, antenna, rebuilt, levels,
+faults), and every own check passed except ``make check-line-ends``, which
+finds 63 M4 tip gaps (below), so ``make release`` failed. Release 1.5
+mends them. The commit
 after d57e11f adds records and documents only (``runs/release14_run.rst``).
 The record check passed 19 of 19 against release 1.3's
 ``runs/signoff.csv``, which was not renewed.
@@ -115,14 +259,13 @@ pin placement did not change.
 Open items, misses and checks not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Listed miss: M4 tip to tip on adjacent tracks (M4.S.3, at least 40 nm).
+- M4 tip to tip on adjacent tracks (M4.S.3, at least 40 nm), not met:
   ``make check-line-ends`` finds 63 gaps of 15 to 28 nm on the final
   layout, each between an end of a supply via stack's 104 by 24 nm M4 pad
   and the end of a routed M4 wire 42 nm away across the routing direction,
   which the router's M4 end-of-line rule does not reach. The check fails,
-  so ``make signoff`` reports it. A keep-out around the pad ends ahead of
-  routing, or pads that end where no routed end can come near, would take
-  a new route; neither was tried.
+  so ``make signoff`` and ``make release`` fail, and no row of
+  ``signoff/pending`` carried it. Release 1.5 mends it.
 - ``signoff/pending`` holds four ``tool:`` rows: the flow's deck, which the
   sign-off's ``drc`` check runs, measures W.3 only on shapes shorter than
   481 or 641 nm, keeps almost no M2 or M3 tip-spacing marker, and grows the

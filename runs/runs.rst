@@ -212,13 +212,35 @@ without taps.
      - d57e11f (trunk rule at minimum width, 38 nm M3 pads), built from an
        empty folder
      - GDS and ``make release``: ``SIGNOFF PASS``; own line-end check
-       failed (63 M4 tip gaps, listed)
+       failed (63 M4 tip gaps), so ``make release`` failed
      - +23.8
      - 0
      - +3.9 ps (a scan shift path, fast corner, every mode)
      - 0
      - 0 router violations in both routes; ``drc`` 3 of 3 (also at seed
        6), ``routing`` 5 of 5
+     - 20,327 placed
+   * - first route with the M4 keep-outs
+     - 6e58fd6, the ECO stage and later ones again on release 1.4's first
+       route
+     - GDS and sign-off: ``SIGNOFF PASS``; own line-end check failed (one
+       M3.S.2 gap of 24 nm), not a release
+     - +26.2
+     - 0
+     - +4.0 ps
+     - 0
+     - 0 router violations in the second route; ``drc`` 3 of 3,
+       ``routing`` 5 of 5
+     - 20,327 placed
+   * - release 1.5 run
+     - 31f3e2f (M4 and M3 keep-outs at the supply pads), the ECO stage and
+       later ones again
+     - GDS and ``make release``: ``SIGNOFF PASS``; every own check passed
+     - +29.2
+     - 0
+     - +3.9 ps (the Gram's write data, fast corner, every mode)
+     - 0
+     - 0 router violations in the second route; ``drc`` 3 of 3, ``routing`` 5 of 5; own line-end check: no marker
      - 20,327 placed
 
 The records of the runs that decided something are:
@@ -268,6 +290,11 @@ The records of the runs that decided something are:
   the build from an empty folder, the line-end gaps on the first route and
   the final layout, the sign-off and the own checks;
   ``runs/release14_routed.png``, its routed layout.
+* ``runs/release15_run.rst``, the release 1.5 run: the keep-outs at the
+  supply pads read on release 1.4's layout, the first route with the M4
+  keep-outs and its M3 gap, the release build, the line-end gaps, the
+  sign-off and the own checks; ``runs/release15_routed.png``, its routed
+  layout.
 
 ``runs/routed.png`` shows the routed layout of the third closure run, drawn
 from its GDS by ``scripts/routed_picture.py``. ``runs/worst_paths.rst`` gives

@@ -11,59 +11,86 @@ stopping the stream. It is one flat level, `typhoon_dpd`, in ASAP7 at 1.0 GHz,
 with seven SRAM macros and three modes (wideband, narrowband, scan shift) on one
 layout.
 
-![Routed design, release 1.4](runs/release14_routed.png)
+![Routed design, release 1.5](runs/release15_routed.png)
 
-The routed design of release 1.4, north up, drawn from the release GDS by
+The routed design of release 1.5, north up, drawn from the release GDS by
 `scripts/routed_picture.py`: M2 and M3 light blue, M4 green, M5 orange, M6
 red-orange (the wide east-west bands are the supply straps), M7 purple, M8
 and M9 straps hollow. The blank areas are the seven SRAM macros, whose GDS
-the kit leaves empty. `runs/release13_routed.png` is release 1.3's,
+the kit leaves empty. `runs/release14_routed.png` is release 1.4's,
+`runs/release13_routed.png` release 1.3's,
 `runs/release12_routed.png` release 1.2's, `runs/gated_routed.png` release
 1.1's, `runs/routed.png` release 1.0's, and `runs/placed.png` shows a
 placement by unit.
 
-Release 1.4 is **signed off**, with one listed miss of the project's own
-line-end check. `make release` (`make signoff` with the sign-off's release
-bars) on d57e11f ended in `SIGNOFF PASS` (29 checks passed; not
-applicable: frozen, antenna, rebuilt, levels, faults); every own check
-passed except `make check-line-ends` (63 M4 tip gaps, see Release 1.4
-below), so `make release` itself exits non-zero. Its layout was built from an empty build folder on
-d57e11f, every stage from synthesis to the GDS (`runs/release14_run.rst`).
-The figures below name the run that made them (see `runs/runs.rst`) and
-the commit that it read.
+Release 1.5 is **signed off**. `make release` (`make signoff` with the
+sign-off's release bars) on 31f3e2f ended in `SIGNOFF PASS` (29 checks
+passed; not applicable: frozen, antenna, rebuilt, levels, faults), every
+own check passed, `make check-line-ends` among them with no marker on the
+whole die, and `make release` exited 0. Its ECO stage and every later stage
+ran on 31f3e2f, in a build folder whose earlier stages were built from an
+empty folder on d57e11f with the same inputs (`runs/release15_run.rst`,
+`runs/release14_run.rst`). The figures below name the run that made them
+(see `runs/runs.rst`) and the commit that it read. Release 1.4 is not
+signed off: its own line-end check failed (see Release 1.5 below).
 
-Release 1.4 mends a layout-rule fault that the sign-off's DRC deck did not
-show, the clock trunk's 64 nm wires on M6 and M7, and measures on the whole
-die the line-end gaps that the deck misses (see Release 1.4 below). Its RTL,
-constraints and tests are release 1.3's. Releases 1.3 (29ef367), 1.2
-(d6de143), 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable from their
-commits; the columns of 1.3, 1.2 and 1.1 below are from their release runs
-(`runs/release13_run.rst`, `runs/release12_run.rst`,
-`runs/release11_run.rst`), release 1.0's figures are in
-`doc/release_notes.rst` and `runs/release_run.rst`, and the run column
-names the release 1.4 run.
+Release 1.5 mends the M4 tip gaps at the supply grid's pads that the own
+line-end check found on release 1.4's layout, and the M3 tip spacing at the
+same pads (see Release 1.5 below). Its RTL, constraints and top-level bench are
+release 1.4's, which are release 1.3's. Releases 1.4 (d57e11f), 1.3
+(29ef367), 1.2 (d6de143), 1.1 (f6d0879) and 1.0 (91c01ab) stay buildable
+from their commits; the columns of 1.4, 1.3 and 1.2 below are from their
+release runs (`runs/release14_run.rst`, `runs/release13_run.rst`,
+`runs/release12_run.rst`), the figures of releases 1.1 and 1.0 are in
+`doc/release_notes.rst`, `runs/release11_run.rst` and
+`runs/release_run.rst`, and the run column names the release 1.5 run.
 
-| Target | Specification | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Run, commit |
+| Target | Specification | Release 1.5 | Release 1.4 | Release 1.3 | Release 1.2 | Run, commit |
 |---|---|---|---|---|---|---|
-| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | 76 | sign-off bench, release 1.4 run, d57e11f |
+| Latency, modem port to DAC port | constant, at most 80 cycles | 76 cycles, every sample | 76 | 76 | 76 | sign-off bench, release 1.5 run, 31f3e2f |
 | Throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | sign-off bench `workload`, same |
 | Reduction of one capture | at most 70,000 cycles | 58,910 | 58,910 | 58,910 | 58,910 | sign-off bench `workload`, same |
 | Solve | reported | 16,306 cycles | 16,306 | 16,306 | 16,306 | sign-off bench `workload`, same |
-| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.27 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.9 mW of clock power) | 68.25 mW | 68.2 mW (21.9 macros, 8.6 clock tree) | 68.2 mW (21.8, 8.6) | `signoff run`, release 1.4 run, d57e11f |
-| Power, `rate_switch` windows | reported | 54.7 mW wideband, 42.8 mW narrowband (the narrowband check failed its `clk_orx` period item, as in every release; `runs/mode_power.rst`) | 54.7, 42.8 mW | 54.6, 42.7 mW | 53.9, 42.2 mW | `signoff run signoff/power_*.toml --only power` on the release 1.4 layout, d57e11f |
-| Cells | estimated at about 50,000; limit 275,000 | 137,867 synthesized (129,806 as the `size` check counts them against the limit) | same | same | 143,650 (134,719) | release 1.4 run, d57e11f |
+| Power, workload run | reported; at most 70.0 mW since release 1.2 (84.5 mW goal for release 1.1) | 68.28 mW (wideband, typical corner; 21.9 mW in the macros, 8.4 mW of it the specification's stated macro power; 8.9 mW of clock power) | 68.27 mW | 68.25 mW | 68.2 mW (21.9 macros, 8.6 clock tree) | `signoff run`, release 1.5 run, 31f3e2f |
+| Power, `rate_switch` windows | reported | 54.7 mW wideband, 42.8 mW narrowband (the narrowband check failed its `clk_orx` period item, as in every release; `runs/mode_power.rst`) | 54.7, 42.8 mW | 54.7, 42.8 mW | 54.6, 42.7 mW | `signoff run signoff/power_*.toml --only power` on the release 1.5 layout, 31f3e2f |
+| Cells | estimated at about 50,000; limit 275,000 | 137,867 synthesized (129,806 as the `size` check counts them against the limit) | same | same | same | release 1.5 run, 31f3e2f |
 | Die area | at most 43,100 um2 | 43,083 um2 (186.084 x 231.525 um) | same outline | same outline | same outline | `signoff run` goals, same |
-| Setup, all modes and corners, extracted | not negative | +23.8 ps (wideband, slow corner, `u_orx_fifo.read_pointer[1]` to `u_orx_fifo.sample_i[5]`) | +28.8 ps | +30.4 ps | +23.0 ps | `signoff run --release`, same |
-| Hold, all modes and corners, extracted | not negative | +3.9 ps (fast corner, a scan shift path in `u_correlator.u_basis`, in every mode); shift mode at least +13.9 ps at the typical and +30.1 ps at the slow corner | +3.2 ps | **-4.7 ps** in shift mode (listed miss); +3.6 ps functional | +6.6 ps | same |
-| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 298 ps against 320 ps); clock pins 54.0 ps at the typical corner against 60 ps | pass (52.4 ps on clock pins) | **61.8 ps** on clock pins (listed miss) | pass (311.8 ps against 320 ps) | same |
-| Insertion from either PLL pin | at most 350 ps | 325.6 ps from `clk_wb`, 326.7 ps from `clk_nb` | 326.8, 328.0 ps | 326.5, 327.6 ps | 315.2, 316.4 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
-| Core skew | at most 80 ps | 59.9 ps | 61.1 ps | 61.3 ps | 45.6 ps | same |
-| Port registers from their mean | within 30 ps | 16.3 ps | 16.8 ps | 16.6 ps | 14.6 ps | same |
-| SLVT share | at most 35% of cells | 6.51% | 6.51% | 6.52% | 4.74% | `make check-slvt` on `6_final.odb`, same |
-| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | same floorplan | same floorplan | **53.4%** (listed miss) | floorplan check, same |
+| Setup, all modes and corners, extracted | not negative | +29.2 ps (wideband, slow corner, `u_orx_fifo.read_pointer[1]` to `u_orx_fifo.sample_i[1]`) | +23.8 ps | +28.8 ps | +30.4 ps | `signoff run --release`, same |
+| Hold, all modes and corners, extracted | not negative | +3.9 ps (fast corner, the Gram's write data `wd_in[86]`, in every mode); shift mode at least +15.4 ps at the typical and +31.5 ps at the slow corner | +3.9 ps | +3.2 ps | **-4.7 ps** in shift mode (listed miss); +3.6 ps functional | same |
+| Slew, capacitance | within Liberty and SDC limits | data pins pass (worst slew 299 ps against 320 ps); clock pins 55.8 ps at the typical corner against 60 ps | pass (54.0 ps on clock pins) | pass (52.4 ps on clock pins) | **61.8 ps** on clock pins (listed miss) | same |
+| Insertion from either PLL pin | at most 350 ps | 327.5 ps from `clk_wb`, 328.5 ps from `clk_nb` | 325.6, 326.7 ps | 326.8, 328.0 ps | 326.5, 327.6 ps | `scripts/clock_report.tcl` on `6_final.odb` with its SPEF, same |
+| Core skew | at most 80 ps | 61.7 ps | 59.9 ps | 61.1 ps | 61.3 ps | same |
+| Port registers from their mean | within 30 ps | 17.0 ps | 16.3 ps | 16.8 ps | 16.6 ps | same |
+| SLVT share | at most 35% of cells | 6.51% | 6.51% | 6.51% | 6.52% | `make check-slvt` on `6_final.odb`, same |
+| Starting utilization, aspect | 52%, 1.25 | 52.16%, 1.249 (core 181.764 x 227.070 um) | same floorplan | same floorplan | same floorplan | floorplan check, same |
 | Rate-switch clock phases | at least 500 ps | 500 ps on RTL and final netlist without delays; with routed delays at both corners, none of about 11,130 phases shorter than the steady wideband clock's (0.511 / 0.489 ns at the slow corner) | passed | passed | passed | `make check-clock-phases`, `make check-clock-phases-sdf`, same |
-| Static IR drop | at most 3% per rail | 0.88% VDD, 1.11% VSS (7.75 mV) | 0.88%, 1.11% | 0.88%, 1.10% | 0.88%, 0.92% | `signoff run --release`, same |
-| Routing, DRC, LVS | clean | DRC deck 3 of 3 (also with `--seed 6`), LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes; own line-end check: 63 M4 tip gaps of 15 to 28 nm against 40 nm (**listed miss**) | clean by the sign-off; the trunk broke M6.W.3 and M7.W.3 | clean | clean | same |
+| Static IR drop | at most 3% per rail | 0.88% VDD, 1.11% VSS (7.75 mV) | 0.88%, 1.11% | 0.88%, 1.11% | 0.88%, 1.10% | `signoff run --release`, same |
+| Routing, DRC, LVS | clean | DRC deck 3 of 3, LVS 7 of 7, the `routing` check 5 of 5; router 0 violations in both routes; own line-end check: no marker on the whole die | clean by the sign-off; own line-end check **63 M4 tip gaps** (not signed off) | clean by the sign-off; the trunk broke M6.W.3 and M7.W.3 | clean | same |
+
+## Release 1.5: routed ends at the supply pads
+
+Release 1.4's route ended 63 M4 wires 15 to 28 nm short of an end of a
+supply via stack's M4 pad, on a track 42 nm beside it, where the design rule
+manual asks 40 nm between tips on adjacent tracks (M4.S.3). The pads lie on
+the rails, off the M4 tracks, and the router's M4 end-of-line rule looks
+only 40 nm to the side of a tip. `flow/pad_keepouts.tcl` puts routing
+blockages beside the pads for the route that draws the block's wires (the
+ECO's second route, `flow/eco_route.tcl`) and removes them after it:
+
+- on M4, a 10 nm high blockage along each pad side that has a track 34 to
+  47 nm away, 16 nm longer than the pad at both ends, so that the router's
+  own end-of-line rule holds the track's ends 40 nm from the pad's end
+  (12,713 blockages at 25,382 pads);
+- on M3, a 7 nm high blockage along both long sides of each M3 pad, so that
+  the router's 18 nm from a tip becomes the 25 nm that M3.S.2 asks from a
+  tip to a side (50,764 blockages). The first route with the M4 blockages
+  alone ended one M3 tip 24 nm from a pad's side.
+
+`tests/unit/line_ends` has the case of release 1.4's geometry, an off-track
+104 by 24 nm M4 pad and a routed end 42 nm across and 15 nm short of it,
+which the check must mark. On the release layout `make check-line-ends` finds no marker in its 16
+rules. `runs/release15_run.rst` records both
+runs.
 
 ## Release 1.4: layout rules that the DRC deck does not see
 
@@ -92,14 +119,15 @@ judge). Release 1.4:
   a tip that needs 25 nm to a routed wire (M3.S.2) and the router kept 18 nm
   (eight such gaps on the flow's stock gcd design, none with the pads).
 
-The release layout has no M4 to M7 width of an even multiple of the minimum
-width and no M2 or M3 tip-spacing gap on the whole die. It has 63
+The release 1.4 layout has no M4 to M7 width of an even multiple of the
+minimum width and no M2 or M3 tip-spacing gap on the whole die. It has 63
 adjacent-track tip gaps on M4 of 15 to 28 nm against 40 nm (M4.S.3), each
 between the end of a supply via stack's M4 pad and a routed M4 wire end
 42 nm beside it, which the router's M4 end-of-line rule does not reach:
-`make check-line-ends` fails on them, and they are this release's listed
-miss. `signoff run --only drc --seed 6`, whose windows cover the place of
-release 1.3's M7.W.3 marker, passed on the release layout.
+`make check-line-ends` fails on them, so `make release` failed and release
+1.4 is not signed off. Release 1.5 mends them. `signoff run --only drc
+--seed 6`, whose windows cover the place of release 1.3's M7.W.3 marker,
+passed on the release 1.4 layout.
 
 ## Release 1.3: the ECO for release 1.2's misses
 
@@ -192,7 +220,7 @@ class and unit and the clock-tree trials that chose the gating;
 | `doc/implementation.rst` | flow, floorplan, power grid, Vt and clock plan |
 | `doc/integration.rst` | what the chain around the block provides, and the software sequence |
 | `doc/own_checks.rst` | the project's own checks, the hand-off views and their read-back checks |
-| `doc/release_notes.rst` | releases 1.4, 1.3, 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
+| `doc/release_notes.rst` | releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0: what each carries and changed, how to build it and its views, open items |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -249,7 +277,10 @@ synthesis 16 minutes, floorplan and placement 13, the clock tree 17, global
 routing 13.5, detailed routing 74 (peak 43.0 GB), the ECO 119 with its
 second route (88), the slew and final stages 13, and `make release` 65
 minutes with its `routing` check the longest (65 minutes;
-`runs/release14_run.rst`). Each stage is keyed to the content of its inputs,
+`runs/release14_run.rst`). For release 1.5, from the ECO stage on: the
+ECO sessions 20 minutes, the second route 63, the slew and final stages
+14, and `make release` 73 minutes beside a CI dry run, with its `routing`
+check the longest (70 minutes; `runs/release15_run.rst`). Each stage is keyed to the content of its inputs,
 so a stopped `make signoff` goes on from the stage that it had not finished.
 `make release` is `make signoff` with the sign-off's release bars
 (`--release`), under which an open item fails.
