@@ -89,8 +89,9 @@ ECO's second route, `flow/eco_route.tcl`) and removes them after it:
 `tests/unit/line_ends` has the case of release 1.4's geometry, an off-track
 104 by 24 nm M4 pad and a routed end 42 nm across and 15 nm short of it,
 which the check must mark. On the release layout `make check-line-ends` finds no marker in its 16
-rules. `runs/release15_run.rst` records both
-runs.
+rules. No ECO or metal-change script became unneeded: the M3 pads of
+`flow/power_grid_pads.tcl` stay, and the M3 blockages rely on them.
+`runs/release15_run.rst` records both runs.
 
 ## Release 1.4: layout rules that the DRC deck does not see
 
